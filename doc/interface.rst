@@ -173,11 +173,13 @@ ends in empty bags. Otherwise the two TLASTs do not fall together, the
 mismatch counter is incremented once, status bit ``TLAST_ERR`` is set, and:
 
 - if the index stream is longer (``P < m``), every bag is formed as above
-  and the indices ``P`` to ``m - 1`` are dropped;
+  and the indices ``P`` to ``m - 1`` are dropped. A dropped index is never
+  looked up and is not counted;
 - if the offset stream is longer, the first bag whose offset exceeds ``m``
   holds the indices from ``p`` to ``m - 1`` (it may be empty), its vector is
   marked, and the offsets after it, up to and including the offset beat with
-  TLAST, are dropped without producing a vector.
+  TLAST, are dropped without producing a vector. A dropped offset has no
+  other effect (it sets no status bit even if it would be malformed).
 
 A vector is produced for every offset that is not dropped, in stream order,
 and the next batch starts after both TLASTs.
@@ -290,8 +292,8 @@ complete in either order.
      - ``MISS_CAP``
      - RW
      - 32
-     - Outstanding-read cap, bits 5 to 0. A write of 0 stores 1 and a write
-       above 32 stores 32.
+     - Outstanding-read cap, bits 5 to 0. Bits 5 to 0 of the written value
+       are taken; a value of 0 stores 1 and a value above 32 stores 32.
    * - 0x10
      - ``STATUS``
      - W1C
@@ -357,11 +359,14 @@ Table base and stride
 A write of ``BASE_LO`` is held and has no effect on its own; a read of
 ``BASE_LO`` returns the base in use. A write of ``BASE_HI`` replaces the
 whole 40-bit base with the held low bits and the written high bits. A write
-of ``STRIDE`` replaces the stride. Each of these changes takes effect
+of ``STRIDE`` replaces the stride. A write with an unchanged value is
+still a change. Each of these changes takes effect
 between two lookups: every index looked up before it uses the old table,
 and every index after it the new one. The change clears every valid bit of
 the cache. A lookup under the new table never shares a read issued under
-the old one. Rows of the old table that are already queued or outstanding
+the old one. A miss shares an outstanding read only when both have the
+same index under the same table (two indices that give one address at
+stride 0 are read separately). Rows of the old table that are already queued or outstanding
 are still summed into their bags. The exact lookup at which a change under
 traffic takes effect is free, between the lookup in progress when the write
 response is given and the first lookup that starts after it.
@@ -375,11 +380,15 @@ Error handling
 A row returned with SLVERR or DECERR is summed as returned. The vector of
 every bag that contains it is marked on ``m_out_tuser``, status bit
 ``READ_ERR`` is set, and ``READ_ERR_COUNT`` is incremented once per error
-response. The row is written into the cache, its set is marked, and its
-valid bit is cleared when the error response arrives. A hit on a marked set
-marks its vector as well, so the hits that were queued before the valid bit
-was cleared are marked. Later lookups of the index miss and fetch the row
-again.
+response. When the error response arrives, the set's valid bit is cleared
+if the set's tag still names that row under the same table. The row is
+written into the cache in queue order like any other miss, and the fill
+marks the set. A hit on a marked set marks its vector as well, so the hits
+that were queued before the valid bit was cleared are marked. A later fill
+of the set with a good row clears the mark. Later lookups of the index miss
+and fetch the row again. Because the valid bit is cleared at the time of the
+response, the miss count of a stream with error responses depends on
+timing.
 
 A vector is marked when any of its rows came from an error response or
 from a marked set, when its bag is oversize or malformed, or when its bag
