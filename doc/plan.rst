@@ -1,0 +1,1026 @@
+Design specification
+====================
+
+``ebp`` is the embedding-bag pooling unit of a recommendation inference
+accelerator, built as one flat hard macro on ASAP7 for a core clock of
+1.06 GHz (943 ps). It reads bag end offsets and row indices from two
+AXI4-Stream inputs on the west edge, looks each row up in a direct-mapped
+cache of 256 rows, fetches the misses over an AXI4 read master on the south
+edge, sums the rows of each bag in order in 64 lanes of 24-bit adders, and
+sends each pooled vector east as three 512-bit beats. A 256-bit pass-through
+bus with its valid crosses the macro from west to east in exactly two cycles.
+The chip carries 16 copies of the macro.
+
+What is seen at the ports and in the registers is defined in the Interface
+chapter. This chapter defines the units, the pipeline, the floorplan and the
+clocking, and derives the main sizes and margins. A figure called an
+estimate has not been measured yet. Measured figures are added with the name
+of the run that produced them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Macros
+     - Clock
+   * - Index unpacker
+     - ``ebp_unpack``
+     -
+     - ``clk``
+   * - Lookup
+     - ``ebp_lookup``
+     - tags, ``fakeram7_256x32``
+     - ``clk``
+   * - Lookahead queue
+     - ``ebp_queue``
+     - ``fakeregfile_128x64``
+     - ``clk``
+   * - Miss tracker and staging buffer
+     - ``ebp_miss_tracker``
+     - 2 x ``fakeram7_64x256``
+     - ``clk``
+   * - Consume stage
+     - ``ebp_consume``
+     - cache data, 4 x ``fakeram_256x128``
+     - ``clk``
+   * - Accumulator array
+     - ``ebp_accumulate``, ``ebp_lane``
+     -
+     - ``clk``
+   * - Output stage
+     - ``ebp_output``
+     -
+     - ``clk``
+   * - Pass-through
+     - ``ebp_passthrough``
+     -
+     - ``clk``
+   * - Registers
+     - ``ebp_regs``
+     -
+     - ``ctl_clk`` (engine), ``clk`` (register file)
+
+Each macro sits behind a wrapper (``ebp_sram_256x128``, ``ebp_sram_256x32``,
+``ebp_rf_128x64``, ``ebp_sram_64x256``). Every clock gate is an
+``ebp_clock_gate``, and each reset input passes an ``ebp_reset_pipe``.
+
+Rows flow from the unpacker through the lookup into the queue, and from the
+queue through the consume stage into the lanes. Misses leave the lookup for
+the miss tracker, which reads them from memory and parks them in the staging
+buffer, where the consume stage picks them up in queue order. The lookup runs
+ahead of the consume stage by the depth of the queue, which hides the memory
+latency.
+
+Index unpacker
+~~~~~~~~~~~~~~
+
+The unpacker turns the offset and index streams into one entry per cycle.
+An entry carries a row index with a first and a last flag, or, for an empty
+bag, the empty flag and no index. It applies the batch rules of the Interface
+chapter (section Batches) with a 32-bit running position, and sets a mark on
+every entry of a bag whose vector must be marked (malformed, oversize or cut
+short by a TLAST mismatch). The next offset is held in a register ahead of
+use, so the last entry of one bag and the first of the next leave in
+consecutive cycles. An index beat carries two indices and takes two cycles to
+unpack. Both TREADY outputs come from registers.
+
+Lookup
+~~~~~~
+
+The lookup takes entries through a two-entry input buffer and classifies
+each as a hit or a miss in five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0 (issue)
+     - The front entry of the buffer is issued, and the tag macro's pin
+       registers are loaded with a read of set ``index[7:0]``.
+   * - L1 (read)
+     - The tag macro samples the read. The row address
+       ``base + index * stride * 64`` starts in a three-cycle multiplier.
+   * - L2 (data)
+     - The tag word is on the macro outputs and is captured.
+   * - L3 (compare)
+     - The captured tag is compared with ``index[31:8]`` and the set's valid
+       flip-flop, with the bypass below. The tracker compares the index with
+       its open entries.
+   * - L4 (result)
+     - The outcome is registered. A hit or an empty bag is pushed into the
+       queue. A miss merges with an open tracker entry or allocates one with
+       a staging slot, sets the valid flip-flop, loads its tag write into the
+       tag pins and is pushed into the queue with its slot.
+
+The tag write of a miss takes the tag macro's pins in the cycle after L4,
+so no entry is issued in that cycle and every miss costs the lookup one
+cycle. The entries behind a miss read the tag word before that write lands,
+so the comparison in L3 takes, newest first, the tag of a miss in L4, the
+tag of the write on the pins and the tag written one cycle earlier, when one
+of them is for the same set. Two equal indices in a row therefore give one
+miss and one hit.
+
+An entry is issued only when the queue, counting the entries in flight, has
+room for it and, unless it is an empty bag, when a tracker entry and a
+staging slot can be reserved for it. A hit or a merge returns its
+reservation in L4.
+
+A write of ``BASE_HI`` or ``STRIDE`` reaches the lookup as a one-cycle pulse
+from the register file. The lookup then issues nothing until the entries in
+flight have left L4, clears the 256 valid flip-flops and the bypass, loads
+its own copy of base and stride, and resumes. In the same cycle the tracker
+closes every open entry to merges. A change therefore falls between two
+lookups and costs a few cycles.
+
+An error response clears a valid flip-flop through the lookup. The tracker
+sends the index of the failed read, which passes L0 to L4 like an entry, and
+the set's valid flip-flop is cleared in L4 only if the set still holds that
+index's tag. A clear is dropped when the table has changed since the read.
+
+Lookahead queue
+~~~~~~~~~~~~~~~
+
+The queue holds 128 entries in ``fakeregfile_128x64``, with both clock pins
+on ``clk``. An entry holds 19 bits: the staging slot, the set, the outcome,
+the mark and the first, last and empty flags. The read side fills a
+four-entry prefetch buffer of flip-flops in front of the consume stage, and
+a queue read is issued only when the buffer has room for it and for every
+read in flight. The buffer also keeps each entry's present bit, which
+follows the tracker's slot table one cycle late. The queue is outside the
+stall.
+
+Miss tracker and staging buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker has 32 entries, one per AXI4 ID (``m_axi_arid`` is the entry
+number). An entry holds the index, the row address computed at lookup, its
+staging slot and an open flag. A miss merges with an open entry of the same
+index, including an entry that is being allocated in the same cycle, and
+shares its read and its staging slot. An entry closes when its row is
+written into the staging buffer and when the table changes, so a lookup
+under a new table never shares a read issued under the old one. Reads are
+issued in order of allocation, one per cycle, while fewer than ``MISS_CAP``
+are outstanding.
+
+The staging buffer has 64 slots, each a row in the two ``fakeram7_64x256``
+macros (macro h holds elements 32h to 32h + 31). The slot table keeps for
+each slot a present bit, the error bit from RRESP and an 8-bit count of its
+readers. An allocating miss sets the count to 1, a merge adds 1, and the
+consume stage subtracts 1 when it captures the row. The slot is free when
+the count reaches 0.
+
+A returning beat is captured in the AXI4 input register (data, ID and the
+error bit of RRESP). The consume stage's staging read has priority, and the
+beat is written into the slot of its entry in the first cycle in which no
+staging read is issued. The write sets the present and error bits and frees
+the tracker entry. ``m_axi_rready`` is a register output. It is low in the
+cycle after a beat is taken and rises again once that beat's write has been
+issued, so the input register takes at most one beat every two cycles.
+
+Consume stage
+~~~~~~~~~~~~~
+
+The consume stage takes entries from the prefetch buffer in queue order and
+delivers one row per cycle to the lanes through five stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - C0 (head)
+     - The head entry enters the pipeline. For a miss, its staging read is
+       loaded into the staging pin registers.
+   * - C1
+     - The staging macros sample the read. The cache data macros' pin
+       registers are loaded with the hit's read or the miss's fill, and a
+       miss sets or clears its set's mark bit.
+   * - C2 (slot)
+     - The data macros sample the read or the fill. For a miss the row is on
+       the staging outputs, is written into the data macros directly from
+       them, and is captured into each lane's staged row register. The
+       slot's reader count is decremented.
+   * - C3
+     - The row register of each lane is loaded from the data macro outputs
+       (hit) or from the staged row register (miss).
+   * - C4
+     - The lanes add the row into the accumulators. On the last row of a bag
+       the sum is loaded into the holding registers.
+
+Cache data macro k holds elements 16k to 16k + 15 of each row. A fill
+writes in the miss's own slot, in which the data macros would otherwise be
+idle, so fills and reads reach each set in queue order, and a hit reads
+exactly the row that the tags described when it was looked up. An entry for
+an empty bag makes no macro access and loads a zero sum.
+
+The mark bit of a set follows the row held in the data macros. A fill sets
+it when its slot's error bit is set and clears it otherwise. A vector is
+marked when any of its rows came from an error response, when a hit found
+its set's mark bit set, or when its entries carry the unpacker's mark.
+
+Stall
+~~~~~
+
+The stall register in ``ebp_consume`` is set by two causes, each seen one
+cycle before it must act:
+
+- the head entry is a miss whose row is not present;
+- the entry in C3 ends a bag while the output stage is still sending a
+  vector (``m_out_tvalid`` high) or while the entry in C4 also ends a bag.
+
+In the cycle in which a cause is first seen the pipeline still moves one
+step, but no entry enters, no staging read is issued and the cache pins are
+loaded with an idle cycle in place of the next access. From the next cycle
+the stall register is high. It holds every stage from C0 to C4 with the
+staged row, row, accumulator and holding registers, and keeps the cache pins
+idle, so no fill is written and no staging read is issued while stalled. A
+returning row therefore finds the staging port free in every stalled cycle.
+
+The stop cuts off two accesses. The read whose data was on the cache
+outputs when the stall rose belongs to the entry in C3 and was not captured.
+The entry that moved into C2 lost its cache access, and if it is a miss, its
+row passed the staging outputs while the staged row registers were held.
+When the causes clear, the stall register stays high for two more cycles to
+replay them:
+
+- in the first, the cache pins repeat the read of the entry in C3 if it is
+  a hit, and the staging read of the entry in C2 is issued again if it is a
+  miss;
+- in the second, the cache pins carry the fill or read of the entry in C2.
+
+The stall register then falls while every macro output shows the data of
+the entry it belongs to, and the pipeline runs on. A fill is written only in
+its own slot or in the second replay cycle, after every earlier read of its
+set has been captured. A stall thus costs two cycles beyond its cause, and
+no fill ever waits for another entry's slot.
+
+The stall register drives, through one AND gate per enable in
+``ebp_consume``, the clock gate enables of the staged row, row, accumulator
+and holding registers of every lane, and the pipeline registers of the
+consume stage, in the same cycle. This is a single-cycle path from one
+register with no multicycle or false-path exception. The AXI4 input
+register, the staging write, the tracker, the lookup, the queue and the
+output beat logic are outside the stall.
+
+Accumulator array
+~~~~~~~~~~~~~~~~~
+
+Each lane (``ebp_lane``) holds an 8-bit staged row register, an 8-bit row
+register, a 24-bit accumulator, a 24-bit holding register and its own copy
+of the beat select. The adder adds the
+sign-extended INT8 element to the accumulator, or to 0 on the first row of a
+bag, and the sum is exact within a bag of 65,536 rows. Lanes 0 to 31 sit in
+the west channel between cache data macros 0 and 1, lanes 32 to 63 in the
+east channel between macros 2 and 3.
+
+``LANES`` is 64 or 32. At 32 lanes lane k owns elements 2k and 2k + 1,
+keeps an accumulator and a holding register for each, and adds them with one
+adder while every entry passes the consume stage twice. Lanes 0 to 15 stay
+in the west channel and lanes 16 to 31 in the east channel.
+
+Output stage
+~~~~~~~~~~~~
+
+The holding registers and their mark are loaded together from C4. The
+output stage then sends the 1536-bit vector as three beats, element k at
+bits 24k + 23 to 24k. The west channel owns bits 0 to 767 and the east
+channel bits 768 to 1535. Each lane drives only the bits of the beat on the
+port, so the three beats merge by an OR. Beat 0 comes from the west channel,
+beat 2 from the east channel, and beat 1 takes its lower half from the west
+channel and its upper half from the east channel. Each channel therefore
+sends 512 wires east, and an OR per bit in the east strip drives
+``m_out_tdata``. The beat counter and ``m_out_tvalid`` are registers that
+advance on ``m_out_tready`` alone. ``m_out_tlast`` is high on beat 2 and
+``m_out_tuser`` carries the vector's mark.
+
+Pass-through
+~~~~~~~~~~~~
+
+``ebp_passthrough`` has two register stages of 257 bits with no reset and no
+logic. The first stage is placed beside the west pins, the second beside the
+east pins, and the path between them is a full cycle across the macro in the
+pass-through band.
+
+Registers
+~~~~~~~~~
+
+``ebp_regs`` holds the AXI4-Lite engine on ``ctl_clk`` and the register
+file, counters and status on ``clk``. A ``ctl_clk`` signal is seen by the
+``clk`` side for two ``clk`` cycles, so every write is turned into exactly
+one ``clk`` cycle event there. The register file sends the table base, the
+stride and ``MISS_CAP`` to the core from registers, with a one-cycle pulse
+when a new base or stride first appears. The core sends one-cycle event
+pulses for lookups, misses, reads and each error class.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Use
+   * - ``ebp_sram_256x128``
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 5,617.9
+     - cache data
+   * - ``ebp_sram_256x32``
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+     - cache tags
+   * - ``ebp_rf_128x64``
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - 280.9
+     - lookahead queue
+   * - ``ebp_sram_64x256``
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - 3,112.2
+     - staging buffer
+
+The eight macros cover 9,362.1 um2. Every macro has its signal pins on its
+west edge in R0 and its supply pins as horizontal M4 stripes across its
+width, and obstructs M1 to M4.
+
+The platform's models of these macros OR each write into the old word and
+drive unknown outputs after an idle cycle, so the project has its own model
+of each macro type. A write replaces the word, a read updates the output at
+the next edge, and the output holds through idle and write cycles. In the
+register file a read and a write of the same address at one edge return the
+old word. The RTL never relies on the hold, because it captures a macro
+output only in the cycle right after the read.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The design is planned at about 48,000 placed cells at 64 lanes (estimate).
+The flip-flops, counted from the registers of the units, come to about
+10,700 (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flip-flops (estimate)
+   * - Lanes, 64 x (8 + 8 + 24 + 24 + 3)
+     - 4,288
+   * - AXI4 input register
+     - 519
+   * - Pass-through, 2 x 257
+     - 514
+   * - Miss tracker, 32 entries of index, address and slot, read order
+     - 2,560
+   * - Staging slot table, reader counts, present and error bits, free list
+     - 710
+   * - Lookup, valid bits, tag pipeline, bypass, multiplier, base and stride
+     - 870
+   * - Queue read pins and prefetch buffer
+     - 110
+   * - Consume stage, set mark bits, pipeline and cache pins
+     - 370
+   * - Unpacker
+     - 250
+   * - Registers and AXI4-Lite engine
+     - 450
+   * - Output stage and reset pipelines
+     - 9
+   * - Total
+     - about 10,700
+
+The rest of the cells are the lane adders and beat gates, the tracker's
+index comparators and table multiplexers, the multiplier, the output ORs,
+about 1,400 hold buffers on macro inputs (the macros need 50 ps of hold),
+and the buffers of the clock trees, the stall tree and timing repair.
+``LANES`` is set from the first synthesis, between 32 and 64, to the value
+whose placed count comes nearest 48,000. At 32 lanes the count falls only by
+about 2,500 cells (estimate), since every element keeps its accumulator and
+holding register and only adders and row registers go. The specification's
+cell limit is 96,000.
+
+Scan flip-flops (``SDFHx1``, 1.35 by 0.27 um) make about 3,900 um2, and
+about 37,300 other cells at an average of 0.087 um2 make about 3,200 um2, so
+the standard cells need about 7,100 um2 (estimate), against a first estimate
+of 6,700 um2.
+
+Throughput
+~~~~~~~~~~
+
+The lookup takes 1 + m cycles per row at a miss rate m, so at 80% hits it
+delivers 1 / 1.2 = 0.833 rows per cycle. The consume stage can take one row
+per cycle at 64 lanes, so the lookup sets the rate and the consume stage
+waits or stalls for about 17% of its cycles without loss. To reach
+0.8 rows per cycle every other loss must stay under 4% (0.833 x 0.96 = 0.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Possible loss
+     - In the sustained run (estimate)
+   * - Bag boundaries in the unpacker
+     - none, no bubble between bags
+   * - Queue full
+     - none while the lookahead stays under 128 entries (below)
+   * - Tracker or staging slots full
+     - none, about 18 of 32 entries and about 18 of 64 slots in use
+   * - AXI4 input register
+     - none, one beat per two cycles equals the highest rate at which the
+       lookup can issue misses
+   * - Output holding registers
+     - none, three beats per bag of 32 rows
+   * - Two replay cycles after each stall
+     - none while the queue has room, since the consume stage has about 17%
+       of its cycles to spare
+   * - Table changes
+     - none in the run
+
+At 32 lanes the consume stage limits the rate to 0.5 rows per cycle, and the
+run must reach 0.4. The queue then fills, so misses rarely stall the lanes.
+
+Lookahead depth and occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A miss is consumed without a stall only if its row is present when it
+reaches C0. From L4 to a present row the path is about 110 cycles
+(estimate). The read waits about 2 cycles to issue, the memory takes 100
+cycles from the AR handshake to the R beat in the sustained run, the input
+register and the staging write take 2 to 3 cycles, the present bit is seen
+one cycle later, and a few cycles cover the wait for the staging port.
+
+At 0.833 rows per cycle, 110 cycles of lookahead are 110 x 0.833 = 92 queue
+entries, which leaves 36 of the 128 entries as margin, or 43 cycles of extra
+latency. The queue is full after 128 / 0.833 = 154 cycles of lag.
+
+Misses arrive at 0.833 x 0.2 = 0.167 per cycle, so over the same 110 cycles
+about 110 x 0.167 = 18 misses lie between lookup and a present row. About 18
+tracker entries and 18 reads are therefore in use at once (limit 32,
+``MISS_CAP`` at its reset value). A staging slot is held from L4 until its
+row is captured, so about 18 slots are in use, and never more than the
+misses in a full queue (about 26 at 20% misses). Merged misses share
+their slot and add nothing.
+
+Stall path
+~~~~~~~~~~
+
+The stall register drives four AND gates in ``ebp_consume``, one for each
+lane enable (staged row, row, accumulator and holding), and each gate reaches
+the matching clock gate enable in all 64 lanes, 256 enables spread over both
+lane channels. It also reaches about 100 pipeline flip-flops of the consume
+stage. The load is about 150 fF of pins and about 300 fF of wire
+(estimate), which a buffer tree of two to three levels behind each AND gate
+drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item at SS
+     - Estimate (ps)
+   * - Period
+     - 943
+   * - Setup uncertainty
+     - 28
+   * - Clock gate enable setup
+     - 45
+   * - Gate clock pins ahead of the stall register's clock pin
+     - 50
+   * - Stall register clock-to-output
+     - 55
+   * - AND gate, buffer tree and wire
+     - 280
+   * - 5% derate on the data path
+     - 15
+   * - Slack
+     - about +470
+
+The stall's worst slack and buffer depth are measured at SS and FF on the
+routed database. The accumulate loop (24-bit adder and first-row select) is
+also single-cycle, about 250 ps (estimate).
+
+Macro timing
+~~~~~~~~~~~~
+
+The macros have typical timing views only. Their clock-to-output is 218 ps
+and their setup and hold 50 ps, which the sign-off derate of 10% makes
+240 ps and 55 ps. Every figure below that involves a macro is an estimate
+until routed timing with that derate confirms it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path at SS
+     - Budget after 28 ps uncertainty (ps)
+     - Estimate of use (ps)
+   * - Pin register to macro input
+     - 943 - 28 - 55 = 860
+     - 50 clock-to-output and up to 150 of wire
+   * - Macro output to capture register
+     - 943 - 28 - 240 = 675
+     - 25 setup, a 2:1 select and up to 150 of wire
+   * - Staging output to data macro input (fill)
+     - 943 - 28 - 240 - 55 = 620
+     - about 150 of wire over 100 um
+
+At FF the launching registers are much faster than the macros' 55 ps of
+hold, so every macro input driven from a register needs hold buffers (about
+1,400 cells, estimate). The fill data come from the staging outputs and need
+none.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays are counted from the mean clock arrival at the registers, with
+minimum delays of 0 ps, ``BUFx4_ASAP7_75t_R`` driving every input and
+10 fF on every output. Every input goes into a register through at most a
+few gates, and every output comes from a register, except ``m_out_tdata``,
+which passes the 2:1 beat multiplexer. The last column subtracts a register
+setup of 25 ps and 8 ps of clock derate and divides by 1.05 for the data path
+derate (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget in and out (ps)
+     - Left after uncertainty (ps)
+     - Left for the path (ps)
+     - Register at the port
+   * - ``s_off_``, ``s_idx_``
+     - west
+     - 380
+     - 535
+     - 478
+     - stream input registers, TREADY registers
+   * - ``pt_in_``
+     - west
+     - 425
+     - 490
+     - 435
+     - first pass-through stage
+   * - ``pt_out_``
+     - east
+     - 425
+     - 490
+     - 435
+     - second pass-through stage
+   * - ``m_out_``
+     - east
+     - 380
+     - 535
+     - 478
+     - holding registers through the beat select, TVALID register
+   * - ``m_axi_``
+     - south
+     - 470
+     - 445
+     - 392
+     - AR registers, AXI4 input register, RREADY register
+   * - ``s_ctl_`` on ``ctl_clk``
+     - north
+     - 940 of 1886
+     - 918
+     - 843
+     - AXI4-Lite engine registers
+   * - ``rst_n``
+     - north
+     - 470
+     - 445 (425 into ``ctl_clk`` registers)
+     - 392
+     - reset pipeline and handshake registers
+   * - ``ctl_rst_n``
+     - north
+     - 470 of 1886
+     - 1388
+     - 1290
+     - control reset pipeline and engine handshake registers
+   * - ``scan_in``, ``scan_out``
+     - north
+     - 470 (``func``), 2500 (``shift``)
+     - 445, 7472
+     - 392
+     - first and last flip-flop of each chain
+
+``scan_en`` is held at a constant in each mode and is not timed at speed.
+Registers on port paths are kept within 30 ps of the mean clock arrival.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk`` (943 ps) clocks every unit except the AXI4-Lite engine, which runs on
+``ctl_clk`` (1886 ps). ``ctl_clk`` is a divide-by-two of the core clock
+source made outside the macro, and each of its rising edges coincides with a
+rising edge of ``clk``. The SDC creates both clocks on their ports with
+waveforms that start at 0, so paths between the domains are timed as
+ordinary single-cycle paths of 943 ps. No synchronizer is used.
+
+The chip may deliver the two clocks with up to 20 ps of skew between the
+``clk`` and ``ctl_clk`` pins, in either direction. The SDC adds these 20 ps
+to the uncertainty of every path between the two clocks, in both directions,
+so those paths have 48 ps of setup and 28 ps of hold uncertainty.
+
+The clock tree step builds both trees with the macros' clock pins on the
+``clk`` tree and the clock gates' branches balanced. The ``ctl_clk`` tree is
+balanced to the mean insertion delay of the ``clk`` tree within 30 ps,
+because the domains exchange single-cycle paths. Clock pin slew stays within
+the sign-off limit of 60 ps at the typical corner, and the tree is built to
+meet it at SS.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ctl_rst_n`` are synchronous and active low, because the
+ASAP7 scan flip-flops have no asynchronous reset. Each passes a two-flop
+``ebp_reset_pipe`` in its own domain before it is distributed. Data
+registers (rows, sums, staging data, holding registers and the set mark
+bits) are not reset, and the pass-through bus has no reset.
+
+The registers that drive the handshake outputs are also reset by the raw
+port, so they are low from the first edge at which the reset is sampled.
+These are ``s_off_tready``, ``s_idx_tready``, ``m_out_tvalid``,
+``m_axi_arvalid`` and ``m_axi_rready`` for ``rst_n``, and the AXI4-Lite
+ready and valid outputs for ``ctl_rst_n``. The raw ``rst_n`` must reach
+these registers within 445 ps (943 - 470 - 28). The AXI4-Lite engine also
+samples the raw ``rst_n`` at every ``ctl_clk`` edge and holds its ready
+outputs low until the pipelined core reset has ended, a path with 425 ps
+after the inter-clock uncertainty.
+
+A core reset alone clears the unpacker, the lookup pipeline and bypass, the
+256 valid flip-flops, the queue pointers and prefetch buffer, the tracker,
+the slot table, the AXI4 input register's valid, the consume stage with its
+stall register and replay state, the holding registers' full flag, the
+output beat counter and the register file. A control reset alone clears the
+AXI4-Lite engine. The outcomes at the ports and the minimum reset lengths
+are given in the Interface chapter. The core reset's minimum covers the
+two-stage pipeline and at least one ``ctl_clk`` edge at which the engine
+sees the reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - SDC
+   * - ``func``
+     - ``clk`` 943 ps, ``ctl_clk`` 1886 ps
+     - 0
+     - ``flow/sdc/ebp_func.sdc``
+   * - ``shift``
+     - ``clk`` and ``ctl_clk`` at 10 ns
+     - 1
+     - ``flow/sdc/ebp_shift.sdc``
+
+Scan is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
+``scan_en``). The ports are in the RTL with the outputs tied low. After
+global placement the project's scan stage swaps every flip-flop for an
+``SDFHx1`` cell and stitches the chains by location. No chain mixes the two
+clocks, so one chain holds the ``ctl_clk`` flip-flops (about 150, estimate)
+and 15 chains share the ``clk`` flip-flops (about 610 each, estimate). The
+ASAP7 scan flip-flops have only a QN output, so each flip-flop inverts the
+shifted data and a chain of odd length returns its pattern inverted. The
+macros are not on the chains.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ASAP7 ICG cells behind ``ebp_clock_gate``, with the test
+enable on ``scan_en`` so that every gated register shifts. Each lane has
+four gates, for its staged row, row, accumulator and holding registers, and
+the AXI4 input register has one, so there are 257 gates at 64 lanes (five
+per lane at 32 lanes). Every other enabled register uses a multiplexer on
+its input.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle whose height is 1.25 times its width, with the
+long edges east and west. At 54% utilization of cells and macros over the
+core, the first estimate of 6,700 um2 of standard cells gives a core of
+(6,700 + 9,362) / 0.54 = 29,745 um2, so a width of
+sqrt(29,745 / 1.25) = 154.3 um and a height of 192.8 um. The register count
+above (7,100 um2) gives 156.2 by 195.2 um. Both are estimates. The outline is
+set from the first synthesis with the same arithmetic and fixed at RTL
+freeze.
+
+Placement
+~~~~~~~~~
+
+The data flow from west to east and from the south decides the placement.
+Coordinates are in um from the core's lower-left corner and are drawn for
+the outline of 154.3 by 192.8 um. A larger outline adds its width to the
+lane channels and the east strip and its height to the north strip.
+
+.. code-block:: text
+
+   north: s_ctl_, clocks, resets, scan
+   +------------------------------------------------------------------+ 192.8
+   |                      ebp_regs                                    |
+   |     +-----+ +-------+ +-----+  +-----+ +-------+ +-----+         | 174.0
+   | tag | D0  | | west  | | D1  |  | D2  | | east  | | D3  |         |
+   | MY  | MY  |>| lanes |<| R0  |  | MY  |>| lanes |<| R0  |         |
+   |     |     | | 0-31  | |     |  |     | | 32-63 | |     |         |
+   |queue|     | |       | |     |  |     | |       | |     |  output |
+   | MY  +-----+ +-------+ +-----+  +-----+ +-------+ +-----+         | 90.0
+   |pt 1     pass-through band (M4, M6), consume stage           pt 2 |
+   |unpack                                                            | 56.8
+   |         +-----------+          +-----------+                     | 54.8
+   |tracker  |  S0  MY   |>  slot  <|  S1  R0   |                     |
+   |         +-----------+  logic   +-----------+                     | 8.0
+   |              AXI4 input register, AR registers                   |
+   +------------------------------------------------------------------+ 0
+   south: m_axi_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Role
+     - Orientation
+     - Lower-left (um)
+     - Pins face
+   * - ``fakeram7_256x32``
+     - tags
+     - MY
+     - (12.0, 130.0)
+     - east, the lookup
+   * - ``fakeregfile_128x64``
+     - queue
+     - MY
+     - (12.0, 92.0)
+     - east, the consume stage
+   * - ``fakeram_256x128`` D0
+     - elements 0 to 15
+     - MY
+     - (26.0, 90.0)
+     - east, west channel
+   * - ``fakeram_256x128`` D1
+     - elements 16 to 31
+     - R0
+     - (66.72, 90.0)
+     - west, west channel
+   * - ``fakeram_256x128`` D2
+     - elements 32 to 47
+     - MY
+     - (87.44, 90.0)
+     - east, east channel
+   * - ``fakeram_256x128`` D3
+     - elements 48 to 63
+     - R0
+     - (128.16, 90.0)
+     - west, east channel
+   * - ``fakeram7_64x256`` S0
+     - elements 0 to 31
+     - MY
+     - (36.0, 8.0)
+     - east, slot logic
+   * - ``fakeram7_64x256`` S1
+     - elements 32 to 63
+     - R0
+     - (97.0, 8.0)
+     - west, slot logic
+
+The four cache data macros stand in the north half as two facing pairs, and
+each pair's pins face a 20 um channel that holds the 32 lanes fed by the
+pair, with their holding registers and beat selects. Only 512 wires from each
+channel travel east. The staging macros stand below the channels that they
+feed and face the column between them, which holds the staging pin registers
+and the slot table. The AXI4 input register and the AR registers run along
+the south edge under them, and the tracker sits toward the south-west corner.
+The west strip holds the unpacker beside its pins and the tag and queue
+macros with their pins facing east. The output stage and the second
+pass-through stage lie in the east strip beside their pins, and the register
+file lies along the north edge. The consume stage sits in the middle of the
+band, between the staging column and the data macros.
+
+Every macro has a halo of 2 um, and the macros keep at least 9 um from the
+east edge and 12 um from the west edge, which carry most of the pins.
+
+Pass-through band
+~~~~~~~~~~~~~~~~~
+
+The band between the macro rows carries the 256 data bits of the
+pass-through bus and the 512 output wires of the west channel, 768 wires
+besides the valid, from west to east. Its horizontal signal layers are M4
+(pitch 0.048 um) and M6 (pitch 0.064 um), since M2 serves the cell rows.
+They give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um of height. With 25% of
+the tracks left for power straps, local wiring and detours, the band needs
+768 / (0.75 x 36.5) = 28.1 um. On M6 alone the same wires would need 49.2 um
+even at full use. The placement above leaves 31.2 um between the halos of
+the macro rows. Standard cells in the band are limited by a partial
+placement blockage, so the through wires keep their tracks.
+
+The east channel's 512 wires pass cache macro D3 on M6, where about 984 of
+the 1,312 tracks over its 84 um remain usable.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+   * - west
+     - ``s_off_``, ``s_idx_``, ``pt_in_``
+     - 367
+     - M4, M6
+   * - east
+     - ``pt_out_``, ``m_out_``
+     - 773
+     - M4, M6
+   * - south
+     - ``m_axi_``
+     - 568
+     - M5, M7
+   * - north
+     - ``s_ctl_``, ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``, ``scan_``
+     - 131
+     - M5, M7
+
+``pt_in_data[i]`` and ``pt_out_data[i]`` are placed at the same height, as
+are ``pt_in_valid`` and ``pt_out_valid``, all within the band. The pin order
+is written by the flow and handed to both neighbors. The ``m_axi_r`` pins lie
+under the staging macros, beside the AXI4 input register.
+
+Vt plan
+~~~~~~~
+
+The design is synthesized and placed with LVT cells. Timing repair may use
+SLVT cells, and at most 28% of the cells may be SLVT. The clock gates, taps
+and fillers follow the LVT library, and the project's own check counts the
+SLVT share in the final netlist.
+
+Power grid
+~~~~~~~~~~
+
+The design has one supply, ``VDD``, and its ground, ``VSS``. Signals use M1
+to M7, and M8 and M9 carry only the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps over cells and macros, joined to the macros' M4 stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 10.8
+     - straps
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.0
+     - 40
+     - VDD at y = 20 + 40j, VSS at y = 40 + 40j
+   * - M9
+     - vertical
+     - 1.0
+     - 40
+     - pins, VDD at x = 10 + 40i, VSS at x = 30 + 40i
+
+The M6 and M7 straps take about 7% of those layers' tracks. M8 and M9
+positions are in um from the die's lower-left corner.
+
+For the drop analysis each net is fed from bumps on a staggered 40 um pitch
+over its own M9 straps. VDD bumps are at (10 + 40i, 20 + 40j) and VSS bumps
+at (30 + 40i, 40 + 40j), for every point inside the core. On the first
+outline these are 20 VDD points (x = 10, 50, 90, 130 and y = 20, 60, 100,
+140, 180) and 16 VSS points (x = 30, 70, 110, 150 and y = 40, 80, 120, 160).
+
+The static drop must stay within 3% of the supply on each rail, 21 mV at the
+typical corner's 0.70 V. The macros are counted at 3.0 mW for each
+``fakeram_256x128`` and ``fakeram7_64x256`` and 1.0 mW for
+``fakeram7_256x32`` and ``fakeregfile_128x64``, 20 mW in all, and the
+standard cells at the power of the sustained run.
+
+Verification
+------------
+
+The reference model in ``model/`` computes the pooled sums, marks, status
+bits and counter values bit for bit from offsets, indices, table contents and
+register writes, and writes the project's test inputs and expected outputs
+to ``tests/cases/``. Where a counter depends on the timing of read responses
+(merges and refetches after an error), the model says so and the testbench
+checks only the exact figures.
+
+The self-checking testbench drives the ports with stream sources, an output
+sink, an AXI4 read subordinate (latency, out-of-order returns, back-pressure
+and error responses) and an AXI4-Lite driver, and checks every vector,
+status bit and counter against the model. It runs on RTL and netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic and checks
+   * - ``test=workload``
+     - The sustained run. 80% of indices come from a hot set loaded before
+       the measured window, the hot rows in distinct sets and the cold rows
+       in sets that no hot row uses, so the measured hit rate is the drawn
+       one. Bags of 32 rows, 100 cycles from AR handshake to R beat,
+       out-of-order returns. Prints ``FIGURE rows_per_cycle`` and the
+       measured hit rate, checks that no beat is repeated, and gives the
+       activity for power.
+   * - ``test=random``
+     - Random traffic with back-pressure on every port, random latency and
+       order, duplicate indices, set conflicts and a stride of 0.
+   * - ``test=bags``
+     - Empty, one-row, two-row and 65,536-row bags and an oversize bag, rows
+       at the INT8 extremes, batches of empty bags only, under random
+       ``m_out_tready``.
+   * - ``test=regs``
+     - Reset values, every register, ``STATUS`` clearing, counter read pairs,
+       ``MISS_CAP`` limits, and changes of base and stride between batches
+       and under traffic.
+   * - ``test=resets``
+     - Each reset alone and both together at their minimum lengths, in
+       mid-traffic, from a random state, in each cycle of a transfer between
+       ``clk`` and ``ctl_clk``, with a read pending, with an AXI4-Lite write
+       at the reset's first edge, and with an access in the first cycle after
+       each reset ends.
+   * - ``test=errors``
+     - Error responses on rows that are then hit, mismatched TLASTs in both
+       directions and malformed offsets.
+   * - ``test=stalls``
+     - Output back-pressure and late rows timed to start the stall in each
+       cycle after a read, returns arriving during a stall, and one-row and
+       two-row bags under random ``m_out_tready``.
+   * - ``test=cases``
+     - The directed inputs in ``tests/cases/``, among them every
+       counterexample of the Murphi models and every case of the design
+       review.
+
+The protocol between the lookup, the tracker, the memory and the consume
+stage is model-checked in Murphi before the RTL of those units is written.
+``model/murphi/ebp_protocol.m`` models the messages (outcome, allocation,
+merge, read, out-of-order return, staging write, consume read, slot free),
+and a message that a state does not expect is an error.
+``model/murphi/ebp_pipeline.m`` models the lookup and consume pipelines cycle
+by cycle with their tables, the tag bypass, the fill in the miss's slot and
+the hold and stall registers. Both are sized at the smallest size at which
+requests collide (two sets, three indices of which two share a set, two
+tracker entries, two staging slots and a short queue) and check slot and
+entry ownership, the row summed for each entry, bag order and deadlock.
+``make model`` runs them outside CI, and each run is kept under five
+minutes.
+
+Further checks of the project's own:
+
+- a scan shift simulation through every chain, which shifts a pattern in and
+  out and counts the inversions
+- a short four-state Icarus simulation in which no control output is unknown
+  after reset
+- the SLVT share of the final netlist
+- the stall's worst slack and buffer depth at SS and FF, and each clock's
+  insertion delay and skew, from the routed database
+- the floorplan and scan targets of the placed design (utilization,
+  keep-outs, pin sides, macro orientation, chains and routing layers)
+
+Timing is signed off in both modes at SS and FF with extracted parasitics,
+5% OCV and the 10% derate on the macros.
