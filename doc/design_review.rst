@@ -1,0 +1,190 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show, R1 to R8 below.
+A second review of the plan added cases 1 to 4. Each fix is now part of the
+specification. A test that has not run yet is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The platform's macro models OR each write into the old word and drive
+       unknown outputs after an idle cycle. Index 0x100 and then 0x300 in set
+       0 leave row A|B in the data macros and tag 1|3 in the tag word, so a
+       later hit sums a wrong row, and a four-state run gives an unknown hit
+       flag after the first tag write.
+     - serious
+     - The project models all four macro types with a plain write and outputs
+       that hold, and the RTL captures a macro output only in the cycle after
+       its read.
+     - ``test=cases`` (evict set 0 and hit it again), ``test=random`` (set
+       conflicts), the four-state Icarus run
+     - planned
+   * - R2
+     - A staging row is read one cycle ahead of its slot. If the stall rises
+       for that slot, the capture is held, a returning row is written into
+       another slot, and when the stall drops the staging outputs no longer
+       show the row, so a wrong row is summed and filled. Hit and tag reads
+       have the same hazard.
+     - serious
+     - While stalled, the cache pins are idle and no staging read is
+       issued. When the cause clears, two replay cycles repeat the read whose
+       data was not captured and the staging read of the miss that was cut
+       off, then issue that miss's fill, so every macro output is captured
+       in the cycle after its read. The missing-row stall is decided at the
+       head, before its staging read is issued, and a slot is freed when its
+       last reader's row is captured.
+     - ``model/murphi/ebp_pipeline.m``, ``test=stalls`` (stall starting in
+       each cycle after a read)
+     - planned
+   * - R3
+     - With the holding registers full and the stall reaching every output
+       register, the beat counter freezes with TVALID high and the sink takes
+       the same beat every cycle. With one-row bags the holding registers
+       never empty and the unit hangs. Holding the AXI4 input register would
+       also stop the row that ends a missing-row stall.
+     - serious
+     - The stall reaches the row registers, the accumulators and the holding
+       registers' load enable only. The beat counter and TVALID advance on
+       TREADY alone, and the AXI4 input register, staging write, tracker and
+       queue are outside the stall.
+     - ``test=bags`` and ``test=stalls`` (one-row and two-row bags under
+       random TREADY), ``test=workload`` (no repeated beat)
+     - planned
+   * - R4
+     - Behind a two-flop reset pipeline, ARVALID and ``m_out_tvalid`` can be
+       high at the first two edges with ``rst_n`` low while the subordinate
+       and the sink are already in reset. An AXI4-Lite write that completes
+       at the first ``ctl_clk`` edge of a core reset is answered OKAY and
+       lost. Gating the outputs with the pin fails the 470 ps budgets
+       (470 + 470 + 28 > 943).
+     - serious
+     - The handshake registers are reset by the raw port as well, within
+       445 ps. The AXI4-Lite engine holds its ready outputs low from the raw
+       core reset until the pipelined one ends. Each reset has a minimum
+       length (Interface, Clocks and resets).
+     - ``test=resets`` (read pending, AXI4-Lite write at the reset's first
+       edge, access in the first cycle after each reset)
+     - planned
+   * - R5
+     - After a core reset alone the stream sources are not reset, so offset
+       128 closes the first bag after 128 rows and every later batch stays out
+       of step.
+     - serious
+     - The stream sources and the output sink are reset with ``rst_n``. When
+       the two TLASTs do not fall together, the unpacker drops the longer
+       stream up to its TLAST and counts the event.
+     - ``test=errors`` (mismatched TLASTs both ways), ``test=resets``
+       (core reset in mid-batch)
+     - planned
+   * - R6
+     - Row 7 of table 1 is cached, software writes a new base, and the next
+       bag [7] hits and sums table 1's row. A half-written 40-bit base and
+       merges with reads of the old table fail as well.
+     - serious
+     - A change of base or stride takes effect between two lookups and
+       clears the valid flip-flops. Tracker entries keep the address computed
+       at lookup and are flagged stale, so no miss merges across the change.
+       The base takes effect when ``BASE_HI`` is written.
+     - ``test=regs`` (changes between batches and under traffic)
+     - planned
+   * - R7
+     - A row returned with SLVERR is summed and filled into the cache, and
+       every later hit on it sums the bad row with nothing reported.
+     - serious
+     - RRESP travels with the staging slot. The vector is marked on all three
+       beats, in ``STATUS`` and in ``READ_ERR_COUNT``. The set's mark bit
+       follows the error row in the data macros, so queued hits that read it
+       are marked, and the set's valid bit is cleared so that later lookups
+       fetch the row again.
+     - ``test=errors`` (error response on a row that is then hit)
+     - planned
+   * - R8
+     - With the holding registers in the east strip, 1,536 sum wires must
+       pass cache macro D3, which blocks M1 to M4 and leaves about 984
+       usable M6 tracks over its 84 um.
+     - minor
+     - The holding registers and beat selects sit in the lane channels, so
+       each channel sends 512 wires east, and the pass-through band is at
+       least 28.1 um tall to carry the west channel's wires beside the bus.
+     - global-route congestion map of the band and the lane channels in the
+       first routed run
+     - planned
+   * - 1
+     - Misses P, N and X are at the head of the queue, P and X staged and N
+       still outstanding. P's staging read is issued, the stall rises for N,
+       and the stall repeats a staging read every cycle with priority over
+       writes. N's row waits in the AXI4 input register with RREADY low, the
+       port is never free and the unit hangs.
+     - serious
+     - No staging read is issued while the stall is high, so a returning
+       row takes the staging port in every stalled cycle. The staging read
+       that the stall cut off is issued again in the first replay cycle, and
+       the stall ends only when its row is back on the staging outputs.
+     - ``test=stalls`` (P, N, X with N returned last),
+       ``model/murphi/ebp_protocol.m`` and ``model/murphi/ebp_pipeline.m``
+       (deadlock)
+     - planned
+   * - 2
+     - Hit A and then miss B fall in set 5. A's read is on the data macros'
+       pins in one cycle and B's fill in the next. A stall that rises while
+       A's row is on the outputs leaves A uncaptured, and holding the pins
+       repeats B's fill, so set 5 is overwritten and the bag sums B twice or
+       an undefined row. The sustained run never shows it, because its hot
+       and cold rows never share a set.
+     - serious
+     - No fill is written while the stall is high. The first replay cycle
+       repeats A's read and the second issues B's fill, so A's row is
+       captured before set 5 is overwritten.
+     - ``test=cases`` (hit and fill in one set with output back-pressure
+       timed to each cycle around A's read),
+       ``model/murphi/ebp_pipeline.m``
+     - planned
+   * - 3
+     - ``clk`` and ``ctl_clk`` arrive on separate pins from separate chip
+       branches, one through a divider, and the SDC assumes their edges
+       coincide. A crossing closed at zero hold slack fails hold by 12 ps in
+       silicon if ``ctl_clk`` arrives 20 ps late, whatever the frequency,
+       and macro sign-off with ideal pins cannot see it.
+     - serious
+     - The integration notes allow at most 20 ps of skew between the
+       ``clk`` and ``ctl_clk`` pins, and the SDC adds it to the setup and
+       hold uncertainty of every path between the two clocks, in both
+       directions (48 ps setup, 28 ps hold).
+     - timing sign-off in ``func`` at SS and FF with
+       ``flow/sdc/ebp_func.sdc``
+     - planned
+   * - 4
+     - A batch of one empty bag sends offset 0 with TLAST and, naturally, no
+       index beat. An unpacker that pairs one TLAST of each stream per batch
+       takes the next batch's indices as this batch's longer stream, drops
+       them and counts a mismatch, and every later batch is wrong. A null
+       beat with TKEEP 0 and TLAST is the other natural reading.
+     - serious
+     - The framing rule of the Interface chapter (section Batches). Every
+       batch carries exactly one index beat with TLAST, a batch without
+       indices sends one beat with TKEEP bits 0 and 4 low and TLAST high,
+       and a batch that ends in empty bags is well formed.
+     - ``test=bags`` (a batch of empty bags only followed by a normal batch),
+       ``test=cases``
+     - planned
+
+The first review also worked through the following and found them sound:
+tag and data ordering (eviction in one set, A-B-A merging, duplicates in one
+beat), row order within a bag, the 24-bit range at the INT8 extremes, the
+three-beat packing, the throughput arithmetic, the 32-lane case, the outline
+and pin counts, the macro path budgets, the stall fan-out, the pass-through
+budget and the paths between ``clk`` and ``ctl_clk``. It did not judge the
+IR drop or the SLVT cap. The power grid, the bump pattern and the Vt plan
+were written into the specification afterwards and have not been reviewed
+yet.
