@@ -229,7 +229,7 @@ Stall
 The stall register in ``ebp_consume`` is set by two causes, each seen one
 cycle before it must act:
 
-- the head entry is a miss whose row is not present;
+- the head entry is a miss whose row is not present
 - the entry in C3 ends a bag while the output stage is still sending a
   vector (``m_out_tvalid`` high) or while the entry in C4 also ends a bag.
 
@@ -250,13 +250,13 @@ replay them:
 
 - in the first, the cache pins repeat the read of the entry in C3 if it is
   a hit, and the staging read of the entry in C2 is issued again if it is a
-  miss;
+  miss
 - in the second, the cache pins carry the fill or read of the entry in C2.
 
 The stall register then falls while every macro output shows the data of
 the entry it belongs to, and the pipeline runs on. A fill is written only in
-its own slot or in the second replay cycle, after every earlier read of its
-set has been captured. A stall thus costs two cycles beyond its cause, and
+its own slot or in the second replay cycle, after the macros have sampled
+every earlier read of its set. A stall thus costs two cycles beyond its cause, and
 no fill ever waits for another entry's slot.
 
 The stall register drives, through one AND gate per enable in
