@@ -875,9 +875,9 @@ Vt plan
 ~~~~~~~
 
 The design is synthesized and placed with LVT cells. Timing repair may use
-SLVT cells, and at most 28% of the cells may be SLVT. The clock gates, taps
-and fillers follow the LVT library, and the project's own check counts the
-SLVT share in the final netlist.
+SLVT cells, and at most 28% of the cells may be SLVT. Taps and fillers
+follow the LVT library, and the project's own check counts the SLVT share in
+the final netlist.
 
 Power grid
 ~~~~~~~~~~
