@@ -18,13 +18,13 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 943 ps (1.06 GHz). Every port except ``s_ctl_*`` is
-       timed on it.
+     - Core clock, 943 ps (1.06 GHz). Every port except ``s_ctl_*`` and
+       ``ctl_rst_n`` is timed on it.
    * - ``ctl_clk``
      - in
      - Control clock, 1886 ps (530 MHz), a divide-by-two of the core clock
        source. Every rising edge of ``ctl_clk`` coincides with a rising edge
-       of ``clk``.
+       of ``clk``, within 20 ps at the macro's pins.
    * - ``rst_n``
      - in
      - Core reset, active low, synchronous to ``clk``.
