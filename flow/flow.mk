@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+
+EBP_BUILD ?= build/ebp
+EBP_THREADS = 8
+FLOW_HOME ?= /opt/orfs/flow
+EBP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+EBP_LIB_DIR = $(EBP_PLATFORM)/lib/NLDM
+
+# synthesis through ORFS; the platform overwrites DONT_USE_CELLS, so it goes on
+# make's command line. DFFHQx4 has no scan twin, and SLVT and RVT stay out of
+# mapping (see config.mk).
+EBP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL *_ASAP7_75t_R
+EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(EBP_BUILD))/orfs \
+	NUM_CORES=$(EBP_THREADS) \
+	DONT_USE_CELLS="$(EBP_SYNTH_DONT_USE)"
+EBP_ORFS_RESULTS = $(EBP_BUILD)/orfs/results/asap7/ebp/base
+
+.PHONY: synth floorplan place check-floorplan picture
+
+synth: $(EBP_BUILD)/1_synth.v
+
+$(EBP_BUILD)/1_synth.v: flow/config.mk flow/sdc/ebp_func.sdc $(wildcard rtl/*.v)
+	mkdir -p $(EBP_BUILD)/logs
+	set -o pipefail; $(EBP_ORFS) synth 2>&1 | tee $(EBP_BUILD)/logs/1_synth.log
+	cp $(EBP_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(EBP_BUILD)/orfs/reports/asap7/ebp/base/synth_stat.txt $(EBP_BUILD)/1_synth_stat.txt
+
+# libraries and settings shared by the stages
+# RVT brings only the clock gate of the RTL and the port driver of the SDC
+EBP_LIB_NAMES = AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz \
+	SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz
+ebp_libs = $(foreach vt,LVT SLVT,$(foreach name,$(EBP_LIB_NAMES),$(EBP_LIB_DIR)/asap7sc7p5t_$(subst @,$(1),$(subst %,$(vt),$(name))))) \
+	$(EBP_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz $(EBP_LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+EBP_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256
+export EBP_PLATFORM
+export EBP_TECH_LEF = $(EBP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+export EBP_LEFS = $(foreach vt,L SL R,$(EBP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(EBP_MACROS),$(EBP_PLATFORM)/lef/$(macro).lef)
+export EBP_SLOW_LIBS = $(call ebp_libs,SS)
+export EBP_FAST_LIBS = $(call ebp_libs,FF)
+export EBP_MACRO_LIBS = $(foreach macro,$(EBP_MACROS),$(EBP_LIB_DIR)/$(macro).lib)
+export EBP_SDC = flow/sdc/ebp_func.sdc
+export EBP_REPORTS = $(EBP_BUILD)/reports
+export EBP_SIGNAL_LAYERS = M2-M7
+export EBP_CLOCK_LAYERS = M4-M7
+
+# scan flip-flops may be resized; RVT serves only the clock gate named in the RTL
+export EBP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+EBP_OPENROAD = openroad -no_init -no_splash -threads $(EBP_THREADS) -exit
+
+# one database after every stage: $(1) script, $(2) input
+define ebp_stage
+	mkdir -p $(EBP_BUILD)/logs $(EBP_REPORTS)
+	set -o pipefail; EBP_IN=$(2) EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/$(1).tcl 2>&1 \
+		| tee $(EBP_BUILD)/logs/$(notdir $(basename $@)).log
+endef
+
+# floorplan stages; every setting change rebuilds from the floorplan on
+export EBP_UTILIZATION = 54
+export EBP_ASPECT_RATIO = 1.25
+export EBP_CORE_MARGIN = 2.16
+export EBP_MACRO_HALO = 2.0
+export EBP_ROW_MIN_WIDTH = 5.0
+export EBP_PIN_KEEPOUT = 2.16
+export EBP_BAND_DENSITY = 50
+export EBP_TAP_DISTANCE = 25
+
+floorplan: $(EBP_BUILD)/2_6_scan_swap.odb
+
+$(EBP_BUILD)/2_1_floorplan.odb: $(EBP_BUILD)/1_synth.v flow/flow.mk flow/scripts/open.tcl flow/scripts/floorplan.tcl
+	$(call ebp_stage,floorplan,$<)
+
+$(EBP_BUILD)/2_2_pins.odb: $(EBP_BUILD)/2_1_floorplan.odb flow/scripts/pins.tcl flow/scripts/plan.tcl
+	$(call ebp_stage,pins,$<)
+
+$(EBP_BUILD)/2_3_macros.odb: $(EBP_BUILD)/2_2_pins.odb flow/scripts/macros.tcl flow/scripts/plan.tcl
+	$(call ebp_stage,macros,$<)
+
+$(EBP_BUILD)/2_4_taps.odb: $(EBP_BUILD)/2_3_macros.odb flow/scripts/taps.tcl
+	$(call ebp_stage,taps,$<)
+
+$(EBP_BUILD)/2_5_pdn.odb: $(EBP_BUILD)/2_4_taps.odb flow/scripts/pdn.tcl
+	$(call ebp_stage,pdn,$<)
+
+$(EBP_BUILD)/2_6_scan_swap.odb: $(EBP_BUILD)/2_5_pdn.odb flow/scripts/scan_swap.tcl
+	$(call ebp_stage,scan_swap,$<)
+
+# placement stages
+export EBP_PLACE_DENSITY = 0.60
+export EBP_CELL_PADDING = 1
+export EBP_SCAN_BAND = 4.32
+
+place: $(EBP_BUILD)/3_place.odb
+
+$(EBP_BUILD)/3_1_global_place.odb: $(EBP_BUILD)/2_6_scan_swap.odb flow/scripts/global_place.tcl
+	$(call ebp_stage,global_place,$<)
+
+$(EBP_BUILD)/3_2_scan_stitch.odb: $(EBP_BUILD)/3_1_global_place.odb flow/scripts/scan_stitch.tcl
+	$(call ebp_stage,scan_stitch,$<)
+
+$(EBP_BUILD)/3_3_detail_place.odb: $(EBP_BUILD)/3_2_scan_stitch.odb flow/scripts/detail_place.tcl
+	$(call ebp_stage,detail_place,$<)
+
+$(EBP_BUILD)/3_place.odb: $(EBP_BUILD)/3_3_detail_place.odb
+	cp $< $@

@@ -1,0 +1,56 @@
+# technology and libraries
+read_lef $::env(EBP_TECH_LEF)
+foreach lef $::env(EBP_LEFS) {
+    read_lef $lef
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [concat $::env(EBP_[string toupper $corner]_LIBS) $::env(EBP_MACRO_LIBS)] {
+        read_liberty -corner $corner $lib
+    }
+}
+
+# design
+if {[file extension $::env(EBP_IN)] eq ".odb"} {
+    read_db $::env(EBP_IN)
+} else {
+    read_verilog $::env(EBP_IN)
+    link_design ebp
+}
+
+# parasitics estimate; the platform leaves M8 and M9 without resistance, which
+# stops the power grid analysis
+source $::env(EBP_PLATFORM)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+set_dont_use $::env(EBP_DONT_USE)
+
+# signals on M1 to M7 (the router starts from M2), clocks from M4; M8 and M9
+# carry only the power grid
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal $::env(EBP_SIGNAL_LAYERS) -clock $::env(EBP_CLOCK_LAYERS)
+    set_global_routing_layer_adjustment $::env(EBP_SIGNAL_LAYERS) 0.25
+}
+
+# a constraint that matches nothing only warns in OpenSTA, so any warning
+# while reading the SDC stops the flow
+proc read_constraints {} {
+    tee -quiet -variable messages [list read_sdc $::env(EBP_SDC)]
+    puts $messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+        error "$::env(EBP_SDC) does not read cleanly"
+    }
+}
+
+# unconstrained endpoints, unclocked registers and missing port delays
+proc require_constrained {} {
+    tee -quiet -variable messages {check_setup -verbose}
+    puts $messages
+    if {[string trim $messages] ne ""} {
+        error "check_setup is not clean"
+    }
+}
+
+proc write_stage {} {
+    write_db $::env(EBP_OUT)
+}
