@@ -22,7 +22,7 @@ const
   -- sets it in the same cycle
   CLEAR_WINS: true;
 
-  -- traffic: 0 is free, 1 and 2 replay the two stall hazards of the plan
+  -- traffic: 0 is free, 1 to 3 replay the stall hazards of the plan
   SCENARIO: 0;
 
 type
@@ -352,7 +352,8 @@ end;
 -- back-pressure. Scenario 2 is a hit followed by a miss of the same set
 -- (0, 0, 2), with rows returned early enough that a missing row stalls only
 -- an empty consume stage, and back-pressure only while the hit's row is on
--- the outputs and the miss is in its slot.
+-- the outputs and the miss is in its slot. Scenario 3 is a single miss
+-- (0), with back-pressure only while its fill is on the pins.
 function scenario_input(): 0..INDICES+1;
 begin
   if SCENARIO = 1 then
@@ -362,6 +363,8 @@ begin
     if fed = 0 then return 0; end;
     if fed = 1 then return 0; end;
     if fed = 2 then return 2; end;
+  elsif SCENARIO = 3 then
+    if fed = 0 then return 0; end;
   end;
   return INDICES + 1;
 end;
@@ -370,6 +373,7 @@ function scenario_length(): 0..3;
 begin
   if SCENARIO = 1 then return 2; end;
   if SCENARIO = 2 then return 3; end;
+  if SCENARIO = 3 then return 1; end;
   return 0;
 end;
 
@@ -384,6 +388,7 @@ function scenario_busy(): boolean;
 begin
   if SCENARIO = 1 then return false; end;
   if SCENARIO = 2 then return is_hit(capture) & is_miss(access); end;
+  if SCENARIO = 3 then return is_miss(access); end;
   return true;
 end;
 
@@ -922,7 +927,7 @@ begin
 end;
 
 assume "a missing row stalls only an empty consume stage"
-  SCENARIO != 2 | !head_missing()
+  SCENARIO < 2 | !head_missing()
   | (!present(lookahead) & !present(access) & !present(capture));
 
 -- ownership of slots and tracker entries
