@@ -313,7 +313,7 @@ begin
   end;
 end;
 
--- The next lookup can only be taken when the tag pins are free next cycle
+-- the next lookup can only be taken when the tag pins are free next cycle
 -- and the resources can cover it. This rules out inputs that the cycle would
 -- ignore, so that equal successors are not generated twice.
 function lookup_may_take(change: boolean): boolean;
@@ -348,7 +348,7 @@ begin
   return staging[queue[0].slot].state != SLOT_STAGED;
 end;
 
--- Scenario 1 is a staged miss followed by a late one (0 then 1), without
+-- scenario 1 is a staged miss followed by a late one (0 then 1), without
 -- back-pressure. Scenario 2 is a hit followed by a miss of the same set
 -- (0, 0, 2), with rows returned early enough that a missing row stalls only
 -- an empty consume stage, and back-pressure only while the hit's row is on
@@ -500,7 +500,7 @@ begin
   if SCENARIO != 0 then fed := 0; end;
 end;
 
--- One rule is one clock cycle. The parameters are this cycle's inputs: the
+-- one rule is one clock cycle. The parameters are this cycle's inputs: the
 -- next lookup (an index, a table change, or none), back-pressure from the
 -- output holding registers, and the read response taken, if any.
 ruleset input: 0..INDICES+1; busy: boolean; response: 0..ENTRIES; failed: boolean do
@@ -534,11 +534,8 @@ var
   next_staging_out: Row;
   next_data_ready: boolean;
   next_staging_ready: boolean;
-  write_loaded: boolean;
   written_entry: EntryIndex;
-  row: Row;
   set: SetIndex;
-  tag: Index;
   hit: boolean;
   merged: boolean;
   allocated: boolean;
@@ -548,7 +545,6 @@ var
   new_entry: EntryIndex;
   new_slot: SlotIndex;
   sent: boolean;
-  in_flight: 0..1;
 begin
   register_full := input_register.full;
 
