@@ -231,7 +231,7 @@ Results
      - protocol
      - pass
      - 7,177,300
-     - 112
+     - 129
    * - ``protocol-no-stale``
      - protocol, merges ignore the stale flag
      - merge with a read of another table
@@ -241,17 +241,17 @@ Results
      - pipeline, ``SCHEME_STAGGERED``
      - pass
      - 3,138,424
-     - 181
+     - 190
    * - ``pipeline-replay``
      - pipeline, ``SCHEME_REPLAY``, no liveness
      - pass
      - 14,471,673
-     - 166
+     - 191
    * - ``pipeline-plan``
      - pipeline, ``SCHEME_PLAN``
      - deadlock
      - 7,486
-     - 0
+     - 1
    * - ``pipeline-set-wins``
      - pipeline, ``CLEAR_WINS`` false
      - hit classified after its row's error response cleared the valid bit
@@ -303,7 +303,8 @@ Results
      - 76
      - 0
 
-The whole script takes about eight minutes. Runs that must fail use one
+The whole script takes about eleven minutes, of which the compiler takes
+about two. Runs that must fail use one
 thread, so that the search is breadth first and finds the shortest
 counterexample, the same one every time. The liveness check of the replay
 scheme at the full pipeline size takes longer than five minutes, so that run
