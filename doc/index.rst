@@ -11,3 +11,4 @@ accelerator, a flat hard macro on ASAP7 at 1.06 GHz.
    interface
    integration
    design_review
+   models
