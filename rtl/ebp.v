@@ -105,6 +105,7 @@ ebp_regs regs (
     .clk(clk),
     .ctl_clk(ctl_clk),
     .rst_n(rst_n),
+    .ctl_rst_n(ctl_rst_n),
     .core_reset(core_reset),
     .ctl_reset(ctl_reset),
     .s_ctl_awvalid(s_ctl_awvalid),

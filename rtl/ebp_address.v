@@ -6,7 +6,7 @@ module ebp_address (
     output reg [39:6] address
 );
 
-// row address in 64-byte units, base + index * stride modulo 2^34, over three cycles
+// row address in 64-byte units, base + index * stride modulo 2^34, over four cycles
 
 function [67:0] compress;
     input [33:0] a;
@@ -72,9 +72,20 @@ always @(posedge clk) begin
     carry_row <= level7_0[67:34];
 end
 
-// third cycle: final add
+// third and fourth cycles: final add, low half first
+reg [16:0] low_sum;
+reg low_carry;
+reg [16:0] high_sum_row;
+reg [16:0] high_carry_row;
+
 always @(posedge clk) begin
-    address <= sum_row + carry_row;
+    {low_carry, low_sum} <= {1'b0, sum_row[16:0]} + {1'b0, carry_row[16:0]};
+    high_sum_row <= sum_row[33:17];
+    high_carry_row <= carry_row[33:17];
+end
+
+always @(posedge clk) begin
+    address <= {high_sum_row + high_carry_row + {16'd0, low_carry}, low_sum};
 end
 
 endmodule

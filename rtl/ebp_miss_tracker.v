@@ -47,21 +47,26 @@ module ebp_miss_tracker (
     output reg event_read_err
 );
 
-function [2:0] lowest8;
+// lowest set bit as a one-hot, and its number
+function [7:0] first8;
     input [7:0] bits;
     integer i;
+    reg found;
     begin
-        lowest8 = 3'd0;
-        for (i = 7; i >= 0; i = i - 1) begin
-            if (bits[i]) lowest8 = i[2:0];
+        found = 1'b0;
+        for (i = 0; i < 8; i = i + 1) begin
+            first8[i] = bits[i] & ~found;
+            found = found | bits[i];
         end
     end
 endfunction
 
-function [1:0] lowest4;
-    input [3:0] bits;
+function [2:0] encode8;
+    input [7:0] onehot;
     begin
-        lowest4 = bits[0] ? 2'd0 : bits[1] ? 2'd1 : bits[2] ? 2'd2 : 2'd3;
+        encode8[0] = onehot[1] | onehot[3] | onehot[5] | onehot[7];
+        encode8[1] = onehot[2] | onehot[3] | onehot[6] | onehot[7];
+        encode8[2] = onehot[4] | onehot[5] | onehot[6] | onehot[7];
     end
 endfunction
 
@@ -130,18 +135,27 @@ assign miss_slot = miss_merge ? merge_slot : slot_pick;
 
 // free entry pick
 wire [3:0] entry_group_any;
-wire [2:0] entry_group_low [0:3];
+wire [7:0] entry_group_low [0:3];
+wire [31:0] entry_first_onehot;
 
 genvar g;
 generate
     for (g = 0; g < 4; g = g + 1) begin : entry_octet
         assign entry_group_any[g] = |entry_avail[8*g+7:8*g];
-        assign entry_group_low[g] = lowest8(entry_avail[8*g+7:8*g]);
+        assign entry_group_low[g] = first8(entry_avail[8*g+7:8*g]);
     end
 endgenerate
 
-wire [1:0] entry_group = lowest4(entry_group_any);
-wire [4:0] entry_first = {entry_group, entry_group_low[entry_group]};
+wire [7:0] entry_group_first = first8({4'd0, entry_group_any});
+
+generate
+    for (g = 0; g < 4; g = g + 1) begin : entry_select
+        assign entry_first_onehot[8*g+7:8*g] = entry_group_low[g] & {8{entry_group_first[g]}};
+    end
+endgenerate
+
+wire [2:0] entry_group_number = encode8(entry_group_first);
+wire [4:0] entry_first = {entry_group_number[1:0], encode8(entry_first_onehot[7:0] | entry_first_onehot[15:8] | entry_first_onehot[23:16] | entry_first_onehot[31:24])};
 wire entry_any = |entry_group_any;
 wire entry_refill = ~entry_pick_valid | alloc;
 
@@ -154,10 +168,8 @@ always @(posedge clk) begin
         if (entry_refill) begin
             entry_pick_valid <= entry_any;
             entry_pick <= entry_first;
-            if (entry_any) begin
-                entry_avail[entry_first] <= 1'b0;
-            end
         end
+        entry_avail <= entry_avail & ~(entry_first_onehot & {32{entry_refill}});
         if (write_grant) begin
             entry_avail[write_entry] <= 1'b1;
         end
@@ -166,17 +178,27 @@ end
 
 // free slot pick
 wire [7:0] slot_group_any;
-wire [2:0] slot_group_low [0:7];
+wire [7:0] slot_group_low [0:7];
+wire [63:0] slot_first_onehot;
 
 generate
     for (g = 0; g < 8; g = g + 1) begin : slot_octet
         assign slot_group_any[g] = |slot_avail[8*g+7:8*g];
-        assign slot_group_low[g] = lowest8(slot_avail[8*g+7:8*g]);
+        assign slot_group_low[g] = first8(slot_avail[8*g+7:8*g]);
     end
 endgenerate
 
-wire [2:0] slot_group = lowest8(slot_group_any);
-wire [5:0] slot_first = {slot_group, slot_group_low[slot_group]};
+wire [7:0] slot_group_first = first8(slot_group_any);
+
+generate
+    for (g = 0; g < 8; g = g + 1) begin : slot_select
+        assign slot_first_onehot[8*g+7:8*g] = slot_group_low[g] & {8{slot_group_first[g]}};
+    end
+endgenerate
+
+wire [7:0] slot_low_merged = slot_first_onehot[7:0] | slot_first_onehot[15:8] | slot_first_onehot[23:16] | slot_first_onehot[31:24] |
+                             slot_first_onehot[39:32] | slot_first_onehot[47:40] | slot_first_onehot[55:48] | slot_first_onehot[63:56];
+wire [5:0] slot_first = {encode8(slot_group_first), encode8(slot_low_merged)};
 wire slot_any = |slot_group_any;
 wire slot_refill = ~slot_pick_valid | alloc;
 
@@ -194,10 +216,7 @@ always @(posedge clk) begin
             slot_pick_valid <= slot_any;
             slot_pick <= slot_first;
         end
-        slot_avail <= slot_avail | slot_freed;
-        if (slot_refill & slot_any) begin
-            slot_avail[slot_first] <= 1'b0;
-        end
+        slot_avail <= (slot_avail | slot_freed) & ~(slot_first_onehot & {64{slot_refill}});
     end
 end
 
@@ -207,7 +226,8 @@ generate
         wire merged = merge_now & (merge_slot == SLOT);
         wire released = release_valid & (release_slot == SLOT);
 
-        assign slot_freed[g] = released & ~merged & (slot_readers[g] == 8'd1);
+        // a merge needs the read outstanding and a release needs the row staged, so the two never meet on one slot
+        assign slot_freed[g] = released & (slot_readers[g] == 8'd1);
 
         always @(posedge clk) begin
             if (reset) begin
@@ -269,8 +289,26 @@ end
 always @(posedge clk) begin
     if (alloc) begin
         entry_index[entry_pick] <= miss_index;
-        entry_address[entry_pick] <= miss_address;
         entry_slot[entry_pick] <= slot_pick;
+    end
+end
+
+// the row address arrives one cycle after the allocation
+reg address_pending;
+reg [4:0] address_entry;
+
+always @(posedge clk) begin
+    if (reset) begin
+        address_pending <= 1'b0;
+    end else begin
+        address_pending <= alloc;
+    end
+end
+
+always @(posedge clk) begin
+    address_entry <= entry_pick;
+    if (address_pending) begin
+        entry_address[address_entry] <= miss_address;
     end
 end
 
@@ -280,8 +318,8 @@ wire request_load = request_pending & (issued < miss_cap) & (~m_axi_arvalid | m_
 wire [4:0] request_entry = request_fifo[request_head[4:0]];
 
 always @(posedge clk) begin
-    if (alloc) begin
-        request_fifo[request_tail[4:0]] <= entry_pick;
+    if (address_pending) begin
+        request_fifo[request_tail[4:0]] <= address_entry;
     end
 end
 
@@ -292,7 +330,7 @@ always @(posedge clk) begin
         issued <= 6'd0;
         count_read <= 1'b0;
     end else begin
-        request_tail <= request_tail + {5'd0, alloc};
+        request_tail <= request_tail + {5'd0, address_pending};
         request_head <= request_head + {5'd0, request_load};
         issued <= issued + {5'd0, request_load} - {5'd0, write_grant};
         count_read <= m_axi_arvalid & m_axi_arready;
