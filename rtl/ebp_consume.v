@@ -128,10 +128,11 @@ always @(posedge clk) begin
     end
 end
 
-// Leaving a stall replays what it cut off: first the read of the row on the
+// leaving a stall replays what it cut off: first the read of the row on the
 // macro outputs and the staging read of the miss in the issue stage, then that
-// miss's fill or hit read. Fills are never issued while stalled, so an earlier
-// hit on the same set is always read before the set is overwritten.
+// miss's fill or hit read. nothing is issued while stalled, so an earlier hit
+// on a set is read before a fill overwrites it, and returning rows get the
+// staging port.
 always @(posedge clk) begin
     if (reset) begin
         cache_ce <= 1'b0;
