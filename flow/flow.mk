@@ -46,6 +46,10 @@ export EBP_REPORTS = $(EBP_BUILD)/reports
 export EBP_SIGNAL_LAYERS = M2-M7
 export EBP_CLOCK_LAYERS = M4-M7
 
+# placement works on setup alone, at the slow corner; the fast corner joins
+# with hold repair after the clock tree
+export EBP_CORNERS = slow
+
 # scan flip-flops may be resized; RVT serves only the clock gate named in the RTL
 export EBP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
@@ -90,10 +94,11 @@ $(EBP_BUILD)/2_6_scan_swap.odb: $(EBP_BUILD)/2_5_pdn.odb flow/scripts/scan_swap.
 
 # placement stages
 export EBP_PLACE_DENSITY = 0.60
+export EBP_ROUTABILITY_DRIVEN = 0
 export EBP_CELL_PADDING = 1
 export EBP_SCAN_BAND = 4.32
 
-place: $(EBP_BUILD)/3_place.odb
+place: $(EBP_BUILD)/3_place.odb $(EBP_REPORTS)/3_place.rpt
 
 $(EBP_BUILD)/3_1_global_place.odb: $(EBP_BUILD)/2_6_scan_swap.odb flow/scripts/global_place.tcl
 	$(call ebp_stage,global_place,$<)
@@ -106,3 +111,20 @@ $(EBP_BUILD)/3_3_detail_place.odb: $(EBP_BUILD)/3_2_scan_stitch.odb flow/scripts
 
 $(EBP_BUILD)/3_place.odb: $(EBP_BUILD)/3_3_detail_place.odb
 	cp $< $@
+
+# cells, Vt share, utilization, setup, the stall and the global route's overflow
+$(EBP_REPORTS)/3_place.rpt: $(EBP_BUILD)/3_place.odb flow/scripts/report.tcl
+	set -o pipefail; EBP_IN=$< $(EBP_OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(EBP_BUILD)/logs/3_place_report.log
+	grep -E "^(cells|threshold|utilization|worst slack|tns|stall register)|Total  " $(EBP_BUILD)/logs/3_place_report.log > $@
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(EBP_BUILD)/3_place.odb flow/check_floorplan.tcl
+	EBP_IN=$< EBP_FLOORPLAN=$(EBP_BUILD)/2_1_floorplan.odb $(EBP_OPENROAD) flow/check_floorplan.tcl
+
+# layout picture of the placed design
+export EBP_PICTURE_WIDTH = 480
+
+picture: $(EBP_BUILD)/placed.png
+
+$(EBP_BUILD)/placed.png: $(EBP_BUILD)/3_place.odb flow/scripts/picture.tcl
+	EBP_IN=$< EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/picture.tcl

@@ -6,9 +6,12 @@ require_constrained
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 
-global_placement -timing_driven -routability_driven \
-    -density $::env(EBP_PLACE_DENSITY) \
-    -pad_left $::env(EBP_CELL_PADDING) -pad_right $::env(EBP_CELL_PADDING)
+set options [list -density $::env(EBP_PLACE_DENSITY) \
+    -pad_left $::env(EBP_CELL_PADDING) -pad_right $::env(EBP_CELL_PADDING)]
+if {$::env(EBP_ROUTABILITY_DRIVEN)} {
+    lappend options -routability_driven
+}
+global_placement -timing_driven {*}$options
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -3,8 +3,8 @@ read_lef $::env(EBP_TECH_LEF)
 foreach lef $::env(EBP_LEFS) {
     read_lef $lef
 }
-define_corners slow fast
-foreach corner {slow fast} {
+define_corners {*}$::env(EBP_CORNERS)
+foreach corner $::env(EBP_CORNERS) {
     foreach lib [concat $::env(EBP_[string toupper $corner]_LIBS) $::env(EBP_MACRO_LIBS)] {
         read_liberty -corner $corner $lib
     }
@@ -48,6 +48,40 @@ proc require_constrained {} {
     puts $messages
     if {[string trim $messages] ne ""} {
         error "check_setup is not clean"
+    }
+}
+
+# every supply pin on its net, and every cell and macro joined to the grid
+proc require_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+                error "[$inst getName]/[[$pin getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
+}
+
+# the legalizer and its check take a partial blockage for a hard one, so
+# partial blockages are lifted while rows are legalized and put back afterwards
+proc legalize {} {
+    set block [ord::get_db_block]
+    set lifted {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
+            set box [$blockage getBBox]
+            lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$blockage getMaxDensity]
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    foreach {box density} $lifted {
+        create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density $density
     }
 }
 

@@ -45,8 +45,5 @@ add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
-# every supply pin on its net and every net joined to the grid
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
+require_supplies
 write_stage
