@@ -188,6 +188,7 @@ module ebp_tb;
   int seed;
   int lanes;
   longint unsigned cycle_limit;
+  int error_limit;
 
   // register model of the bench
   logic [39:0] table_base;
@@ -227,7 +228,7 @@ module ebp_tb;
       fail($sformatf("watchdog: test %s still running after %0d cycles", test, cycle_limit));
       finish_run();
     end
-    else if (errors > 30)
+    else if (errors > error_limit)
       finish_run();
 
   function automatic void finish_run();
@@ -305,6 +306,23 @@ module ebp_tb;
     @(posedge ctl_clk);
     rst_n <= 0;
     ctl_rst_n <= 0;
+    repeat (2)
+      @(posedge ctl_clk);
+    rst_n <= 1;
+    @(posedge ctl_clk);
+    ctl_rst_n <= 1;
+  endtask
+
+  // random values on every input for a while, then both resets at their minimum length
+  task automatic random_start(int cycles);
+    @(posedge ctl_clk);
+    scramble = 1;
+    repeat (cycles)
+      @(posedge clk);
+    @(posedge ctl_clk);
+    rst_n <= 0;
+    ctl_rst_n <= 0;
+    scramble <= 0;
     repeat (2)
       @(posedge ctl_clk);
     rst_n <= 1;
@@ -499,12 +517,21 @@ module ebp_tb;
   endfunction
 
   task automatic wait_idle(int limit, string where);
-    longint unsigned start;
-    start = cycle;
-    do
+    longint unsigned progress;
+    longint unsigned activity;
+    longint unsigned seen;
+    progress = cycle;
+    seen = 0;
+    do begin
       @(posedge clk);
-    while (!(sources.idle() && scoreboard.bags.size() == 0 && memory.idle()) && cycle - start < limit);
-    if (cycle - start >= limit) begin
+      activity = scoreboard.vectors + sources.offset_transfers + sources.index_transfers + memory.total_reads;
+      if (activity != seen) begin
+        seen = activity;
+        progress = cycle;
+      end
+    end
+    while (!(sources.idle() && scoreboard.bags.size() == 0 && memory.idle()) && cycle - progress < limit);
+    if (cycle - progress >= limit) begin
       fail($sformatf("%s: no progress for %0d cycles, %0d vectors missing, %0d offset and %0d index beats unsent, %0d reads outstanding",
                      where, limit, scoreboard.bags.size(), sources.offset_beats.size(), sources.index_beats.size(),
                      memory.outstanding));
@@ -563,7 +590,7 @@ module ebp_tb;
     real hit_rate;
     real minimum;
 
-    bags = 400;
+    bags = 800;
     void'($value$plusargs("bags=%d", bags));
     set_pressure(100, 100, 100, 100);
     memory.latency_low = 100;
@@ -629,7 +656,7 @@ module ebp_tb;
   // random traffic with back-pressure on every port
   task automatic run_random();
     int phases;
-    phases = 12;
+    phases = 40;
     void'($value$plusargs("phases=%d", phases));
     for (int phase = 0; phase < phases; phase++) begin
       int batches;
@@ -721,7 +748,7 @@ module ebp_tb;
     y = 32'h3309;
     memory.latency_low = 3;
     memory.latency_high = 6;
-    for (int d = 0; d < 40; d++) begin
+    for (int d = 0; d < 64; d++) begin
       send_bags('{1, 1}, '{a, y}, 0);
       wait_idle(2000, "hit then fill setup");
       scoreboard.hold_until = cycle + d;
@@ -737,7 +764,7 @@ module ebp_tb;
 
     // misses P N X with N late, returns out of order, output held at times
     fresh = 32'h80000;
-    for (int late = 1; late <= 32; late++) begin
+    for (int late = 1; late <= 48; late++) begin
       table_t current;
       current = scoreboard.current_table();
       p = {24'(fresh), 8'h21};
@@ -759,7 +786,7 @@ module ebp_tb;
     memory.latency_high = 30;
     make_pool(6, 4);
     set_pressure(90, 40, 70, 70);
-    for (int batch = 0; batch < 30; batch++) begin
+    for (int batch = 0; batch < 60; batch++) begin
       int unsigned sizes [$];
       logic [31:0] indices [$];
       for (int i = 0; i < 20; i++) begin
@@ -819,7 +846,7 @@ module ebp_tb;
 
     // random mismatches in both directions under back-pressure
     set_pressure(60, 60, 70, 70);
-    for (int b = 0; b < 40; b++)
+    for (int b = 0; b < 120; b++)
       random_batch(random_range(1, 6), 8, 20, 30, 50);
     wait_idle(20000, "random mismatches");
     check_counters("random mismatches");
@@ -1012,7 +1039,7 @@ module ebp_tb;
     memory.latency_high = 60;
     set_pressure(90, 90, 90, 90);
     make_pool(16, 3);
-    for (int change = 0; change < 8; change++) begin
+    for (int change = 0; change < 16; change++) begin
       for (int b = 0; b < 4; b++)
         random_batch(8, 16, 10, 0, 0);
       repeat (random_range(20, 120))
@@ -1104,8 +1131,21 @@ module ebp_tb;
     int kind;
     longint unsigned start;
 
-    // from a random power-on state, with a control read waiting for the first cycle after the resets
+    // from power-on, with a control read waiting for the first cycle after the resets
     expect_reset_values("after power-on");
+
+    // from random states
+    memory.latency_low = 4;
+    memory.latency_high = 40;
+    for (int start = 0; start < 8; start++) begin
+      random_start(random_range(20, 400));
+      expect_reset_values($sformatf("after random start %0d", start));
+      make_pool(6, 3);
+      for (int b = 0; b < 3; b++)
+        random_batch(6, 12, 30, 20, 0);
+      wait_idle(20000, $sformatf("random start %0d", start));
+      check_counters($sformatf("random start %0d", start));
+    end
 
     // every cycle of a control transfer
     for (int control = 0; control < 2; control++)
@@ -1122,7 +1162,7 @@ module ebp_tb;
     memory.latency_low = 10;
     memory.latency_high = 60;
     program_table(40'h00_2000_0000, 16'd1);
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 48; round++) begin
       kind = round % 3;
       trigger = (round / 3) % 4;
       set_pressure(random_range(60, 100), random_range(40, 100), random_range(40, 100), random_range(50, 100));
@@ -1338,6 +1378,7 @@ module ebp_tb;
     pattern = 0;
     error_rows.delete();
     late_rows.delete();
+    scramble = 0;
     rst_n = 0;
     ctl_rst_n = 0;
     scan_en = 0;
@@ -1359,6 +1400,8 @@ module ebp_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("lanes=%d", lanes));
     void'($urandom(seed));
+    error_limit = 30;
+    void'($value$plusargs("errors=%d", error_limit));
     cycle_limit = 400000;
     void'($value$plusargs("cycles=%d", cycle_limit));
 

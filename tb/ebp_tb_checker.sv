@@ -19,7 +19,6 @@ module ebp_tb_checker (
   logic [31:0] index_seq [$];
   bag_t bags [$];
   table_t tables [$];
-  bit tainted [256];
   bit tag_valid [256];
   logic [23:0] tag_value [256];
   int unsigned next_change;
@@ -45,8 +44,7 @@ module ebp_tb_checker (
     bags.delete();
     tables.delete();
     tables.push_back('{base: 40'd0, stride: 16'd1, first_low: 0, first_high: 0});
-    foreach (tainted[s]) begin
-      tainted[s] = 0;
+    foreach (tag_valid[s]) begin
       tag_valid[s] = 0;
       tag_value[s] = 0;
     end
@@ -88,20 +86,10 @@ module ebp_tb_checker (
     return tables[tables.size() - 1];
   endfunction
 
-  function automatic void taint(logic [31:0] index);
-    int last;
-    last = tables.size() - 1;
-    for (int t = last; t >= 0 && t >= last - 1; t--)
-      if (error_rows.exists(row_address(tables[t].base, tables[t].stride, index)))
-        tainted[index[7:0]] = 1;
-  endfunction
-
   function automatic void push_bag(logic [31:0] indices [$], int unsigned first, int unsigned count, bit mark);
     bags.push_back('{first: index_seq.size(), count: count, mark: mark});
-    for (int unsigned i = first; i < first + count; i++) begin
+    for (int unsigned i = first; i < first + count; i++)
       index_seq.push_back(indices[i]);
-      taint(indices[i]);
-    end
   endfunction
 
   // bag formation of one batch, in stream order
@@ -143,15 +131,14 @@ module ebp_tb_checker (
     return tables[t].first_low;
   endfunction
 
-  // expected sum and marks of one bag, with a chosen first lookup for one unresolved change
+  // expected sum and mark of one bag, with a chosen first lookup for one unresolved change
   function automatic void expect_bag(bag_t bag, int change, int unsigned first, output logic [1535:0] sum,
-                                     output bit must_mark, output bit may_mark);
+                                     output bit mark);
     int t;
     logic [31:0] index;
     logic [39:0] address;
     sum = '0;
-    must_mark = bag.mark;
-    may_mark = 0;
+    mark = bag.mark;
     t = 0;
     for (int unsigned s = bag.first; s < bag.first + bag.count; s++) begin
       while (t + 1 < tables.size() && table_start(t + 1, change, first) <= s)
@@ -160,16 +147,8 @@ module ebp_tb_checker (
       address = row_address(tables[t].base, tables[t].stride, index);
       sum = add_row(sum, row_data(address));
       if (error_rows.exists(address))
-        must_mark = 1;
-      else if (tainted[index[7:0]])
-        may_mark = 1;
+        mark = 1;
     end
-  endfunction
-
-  function automatic bit marks_agree(bit tuser, bit must_mark, bit may_mark);
-    if (must_mark)
-      return tuser;
-    return may_mark || !tuser;
   endfunction
 
   function automatic void update_tags(bag_t bag);
@@ -190,6 +169,23 @@ module ebp_tb_checker (
     end
   endfunction
 
+  function automatic string difference(logic [1535:0] data, logic [1535:0] sum);
+    int count;
+    int first;
+    count = 0;
+    first = -1;
+    for (int k = 0; k < 64; k++)
+      if (data[24*k +: 24] !== sum[24*k +: 24]) begin
+        count++;
+        if (first < 0)
+          first = k;
+      end
+    if (count == 0)
+      return "data matches";
+    return $sformatf("%0d elements differ, element %0d is %h, expected %h", count, first, data[24*first +: 24],
+                     sum[24*first +: 24]);
+  endfunction
+
   function automatic void check_vector(logic [1535:0] data, bit tuser);
     bag_t bag;
     int change;
@@ -199,8 +195,7 @@ module ebp_tb_checker (
     int unsigned match_high;
     bit matched;
     logic [1535:0] sum;
-    bit must_mark;
-    bit may_mark;
+    bit mark;
 
     if (bags.size() == 0) begin
       fail("pooled vector with no bag outstanding");
@@ -215,11 +210,10 @@ module ebp_tb_checker (
         change = t;
 
     if (change < 0) begin
-      expect_bag(bag, -1, 0, sum, must_mark, may_mark);
-      if (sum !== data || !marks_agree(tuser, must_mark, may_mark))
-        fail($sformatf("bag %0d (%0d rows from lookup %0d): tuser %0d (expected %0d%s), data %s",
-                       vectors, bag.count, bag.first, tuser, must_mark, may_mark ? " or 1" : "",
-                       sum === data ? "matches" : $sformatf("%h, expected %h", data, sum)));
+      expect_bag(bag, -1, 0, sum, mark);
+      if (sum !== data || tuser !== mark)
+        fail($sformatf("vector %0d (bag of %0d rows from lookup %0d): tuser %0d, expected %0d; %s",
+                       vectors, bag.count, bag.first, tuser, mark, difference(data, sum)));
     end
     else begin
       // the table change took effect at one lookup inside the window
@@ -229,8 +223,8 @@ module ebp_tb_checker (
       match_low = high;
       match_high = low;
       for (int unsigned first = low; first <= high; first++) begin
-        expect_bag(bag, change, first, sum, must_mark, may_mark);
-        if (sum === data && marks_agree(tuser, must_mark, may_mark)) begin
+        expect_bag(bag, change, first, sum, mark);
+        if (sum === data && tuser === mark) begin
           matched = 1;
           if (first < match_low)
             match_low = first;
@@ -255,7 +249,12 @@ module ebp_tb_checker (
 
   // sink
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (scramble) begin
+      m_out_tready <= $urandom;
+      last_pending = 0;
+      in_reset = 0;
+    end
+    else if (!rst_n) begin
       m_out_tready <= 0;
       last_pending = 0;
       if (!in_reset)

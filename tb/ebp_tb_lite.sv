@@ -124,134 +124,155 @@ module ebp_tb_lite (
   endtask
 
   always @(posedge ctl_clk) begin
-    // outputs of the engine while a reset holds it
-    if (control_reset_seen && {s_ctl_awready, s_ctl_wready, s_ctl_bvalid, s_ctl_bresp, s_ctl_arready, s_ctl_rvalid,
-                               s_ctl_rdata, s_ctl_rresp} !== '0)
-      fail("s_ctl outputs not low during the control reset");
-    if (control_release > 0 && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
-      fail("s_ctl ready raised before the second ctl_clk edge after the control reset");
-    if (core_reset_seen && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
-      fail("s_ctl ready high while the core is in reset");
-    if (!rst_n && !core_reset_seen)
-      core_reset_cycle = cycle;
-    if (!ctl_rst_n && !control_reset_seen)
-      control_reset_cycle = cycle;
-    core_reset_seen = !rst_n;
-    if (control_release > 0)
-      control_release--;
-    if (control_reset_seen && ctl_rst_n)
-      control_release = 1;
-    control_reset_seen = !ctl_rst_n;
-
-    if (!ctl_rst_n) begin
-      s_ctl_awvalid <= 0;
-      s_ctl_wvalid <= 0;
-      s_ctl_bready <= 0;
-      s_ctl_arvalid <= 0;
-      s_ctl_rready <= 0;
+    if (scramble) begin
+      s_ctl_awvalid <= $urandom;
+      s_ctl_awaddr <= $urandom;
+      s_ctl_wvalid <= $urandom;
+      s_ctl_wdata <= $urandom;
+      s_ctl_bready <= $urandom;
+      s_ctl_arvalid <= $urandom;
+      s_ctl_araddr <= $urandom;
+      s_ctl_rready <= $urandom;
+      control_reset_seen = 0;
+      core_reset_seen = 0;
+      control_release = 0;
       response_pending = 0;
       read_pending = 0;
-      // a transfer asked for during the reset starts in the first cycle after it
-      if (write_busy && write_started) begin
-        write_dropped = 1;
-        write_busy = 0;
-      end
-      if (read_busy && read_started) begin
-        read_dropped = 1;
-        read_busy = 0;
-      end
     end
     else begin
-      // write response
-      if (response_pending && (!s_ctl_bvalid || s_ctl_bresp !== last_bresp))
-        fail("s_ctl_b changed while s_ctl_bready was low");
-      if (s_ctl_bvalid && s_ctl_bready) begin
-        if (!write_busy || !address_done || !data_done)
-          fail("s_ctl_bvalid without a write");
-        else begin
-          if (s_ctl_bresp !== 2'b00)
-            fail($sformatf("write response %0d", s_ctl_bresp));
-          response_cycle = cycle;
+      // outputs of the engine while a reset holds it
+      if (control_reset_seen && {s_ctl_awready, s_ctl_wready, s_ctl_bvalid, s_ctl_arready, s_ctl_rvalid} !== '0)
+        fail($sformatf("s_ctl handshake outputs not low during the control reset (reset at %0d): awready %0d wready %0d bvalid %0d arready %0d rvalid %0d",
+                       control_reset_cycle, s_ctl_awready, s_ctl_wready, s_ctl_bvalid, s_ctl_arready, s_ctl_rvalid));
+      if (control_reset_seen && {s_ctl_bresp, s_ctl_rdata, s_ctl_rresp} !== '0)
+        fail($sformatf("s_ctl data outputs not low during the control reset (reset at %0d): bresp %0d rdata %h rresp %0d",
+                       control_reset_cycle, s_ctl_bresp, s_ctl_rdata, s_ctl_rresp));
+      if (control_release > 0 && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
+        fail("s_ctl ready raised before the second ctl_clk edge after the control reset");
+      if (core_reset_seen && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
+        fail($sformatf("s_ctl ready high while the core is in reset (rst_n low from %0d): awready %0d wready %0d arready %0d",
+                       core_reset_cycle, s_ctl_awready, s_ctl_wready, s_ctl_arready));
+      if (!rst_n && !core_reset_seen)
+        core_reset_cycle = cycle;
+      if (!ctl_rst_n && !control_reset_seen)
+        control_reset_cycle = cycle;
+      core_reset_seen = !rst_n;
+      if (control_release > 0)
+        control_release--;
+      if (control_reset_seen && ctl_rst_n)
+        control_release = 1;
+      control_reset_seen = !ctl_rst_n;
+
+      if (!ctl_rst_n) begin
+        s_ctl_awvalid <= 0;
+        s_ctl_wvalid <= 0;
+        s_ctl_bready <= 0;
+        s_ctl_arvalid <= 0;
+        s_ctl_rready <= 0;
+        response_pending = 0;
+        read_pending = 0;
+        // a transfer asked for during the reset starts in the first cycle after it
+        if (write_busy && write_started) begin
+          write_dropped = 1;
           write_busy = 0;
         end
-      end
-      response_pending = s_ctl_bvalid && !s_ctl_bready;
-      last_bresp = s_ctl_bresp;
-
-      // write address and data
-      if (s_ctl_awvalid && s_ctl_awready) begin
-        address_done = 1;
-        address_cycle = cycle;
-      end
-      if (s_ctl_wvalid && s_ctl_wready) begin
-        data_done = 1;
-        data_cycle = cycle;
-      end
-      if (write_busy && !address_done && !(s_ctl_awvalid && s_ctl_awready)) begin
-        if (address_wait > 0)
-          address_wait--;
-        else begin
-          s_ctl_awvalid <= 1;
-          s_ctl_awaddr <= write_address;
-        end
-        write_started = 1;
-      end
-      else begin
-        s_ctl_awvalid <= 0;
-        s_ctl_awaddr <= $urandom;
-      end
-      if (write_busy && !data_done && !(s_ctl_wvalid && s_ctl_wready)) begin
-        if (data_wait > 0)
-          data_wait--;
-        else begin
-          s_ctl_wvalid <= 1;
-          s_ctl_wdata <= write_data;
-        end
-        write_started = 1;
-      end
-      else begin
-        s_ctl_wvalid <= 0;
-        s_ctl_wdata <= $urandom;
-      end
-      s_ctl_bready <= chance(ready_percent);
-
-      // read data
-      if (read_pending && (!s_ctl_rvalid || {s_ctl_rresp, s_ctl_rdata} !== last_read))
-        fail("s_ctl_r changed while s_ctl_rready was low");
-      if (s_ctl_rvalid && s_ctl_rready) begin
-        if (!read_busy || !read_waiting)
-          fail("s_ctl_rvalid without a read");
-        else begin
-          if (s_ctl_rresp !== 2'b00)
-            fail($sformatf("read response %0d", s_ctl_rresp));
-          read_data = s_ctl_rdata;
-          read_data_cycle = cycle;
+        if (read_busy && read_started) begin
+          read_dropped = 1;
           read_busy = 0;
-          read_waiting = 0;
         end
-      end
-      read_pending = s_ctl_rvalid && !s_ctl_rready;
-      last_read = {s_ctl_rresp, s_ctl_rdata};
-
-      // read address
-      if (s_ctl_arvalid && s_ctl_arready) begin
-        read_waiting = 1;
-        read_address_cycle = cycle;
-      end
-      if (read_busy && !read_waiting && !(s_ctl_arvalid && s_ctl_arready)) begin
-        if (read_wait > 0)
-          read_wait--;
-        else begin
-          s_ctl_arvalid <= 1;
-          s_ctl_araddr <= read_address;
-        end
-        read_started = 1;
       end
       else begin
-        s_ctl_arvalid <= 0;
-        s_ctl_araddr <= $urandom;
+        // write response
+        if (response_pending && (!s_ctl_bvalid || s_ctl_bresp !== last_bresp))
+          fail("s_ctl_b changed while s_ctl_bready was low");
+        if (s_ctl_bvalid && s_ctl_bready) begin
+          if (!write_busy || !address_done || !data_done)
+            fail("s_ctl_bvalid without a write");
+          else begin
+            if (s_ctl_bresp !== 2'b00)
+              fail($sformatf("write response %0d", s_ctl_bresp));
+            response_cycle = cycle;
+            write_busy = 0;
+          end
+        end
+        response_pending = s_ctl_bvalid && !s_ctl_bready;
+        last_bresp = s_ctl_bresp;
+
+        // write address and data
+        if (s_ctl_awvalid && s_ctl_awready) begin
+          address_done = 1;
+          address_cycle = cycle;
+        end
+        if (s_ctl_wvalid && s_ctl_wready) begin
+          data_done = 1;
+          data_cycle = cycle;
+        end
+        if (write_busy && !address_done && !(s_ctl_awvalid && s_ctl_awready)) begin
+          if (address_wait > 0)
+            address_wait--;
+          else begin
+            s_ctl_awvalid <= 1;
+            s_ctl_awaddr <= write_address;
+          end
+          write_started = 1;
+        end
+        else begin
+          s_ctl_awvalid <= 0;
+          s_ctl_awaddr <= $urandom;
+        end
+        if (write_busy && !data_done && !(s_ctl_wvalid && s_ctl_wready)) begin
+          if (data_wait > 0)
+            data_wait--;
+          else begin
+            s_ctl_wvalid <= 1;
+            s_ctl_wdata <= write_data;
+          end
+          write_started = 1;
+        end
+        else begin
+          s_ctl_wvalid <= 0;
+          s_ctl_wdata <= $urandom;
+        end
+        s_ctl_bready <= chance(ready_percent);
+
+        // read data
+        if (read_pending && (!s_ctl_rvalid || {s_ctl_rresp, s_ctl_rdata} !== last_read))
+          fail("s_ctl_r changed while s_ctl_rready was low");
+        if (s_ctl_rvalid && s_ctl_rready) begin
+          if (!read_busy || !read_waiting)
+            fail("s_ctl_rvalid without a read");
+          else begin
+            if (s_ctl_rresp !== 2'b00)
+              fail($sformatf("read response %0d", s_ctl_rresp));
+            read_data = s_ctl_rdata;
+            read_data_cycle = cycle;
+            read_busy = 0;
+            read_waiting = 0;
+          end
+        end
+        read_pending = s_ctl_rvalid && !s_ctl_rready;
+        last_read = {s_ctl_rresp, s_ctl_rdata};
+
+        // read address
+        if (s_ctl_arvalid && s_ctl_arready) begin
+          read_waiting = 1;
+          read_address_cycle = cycle;
+        end
+        if (read_busy && !read_waiting && !(s_ctl_arvalid && s_ctl_arready)) begin
+          if (read_wait > 0)
+            read_wait--;
+          else begin
+            s_ctl_arvalid <= 1;
+            s_ctl_araddr <= read_address;
+          end
+          read_started = 1;
+        end
+        else begin
+          s_ctl_arvalid <= 0;
+          s_ctl_araddr <= $urandom;
+        end
+        s_ctl_rready <= chance(ready_percent);
       end
-      s_ctl_rready <= chance(ready_percent);
     end
   end
 

@@ -96,7 +96,15 @@ module ebp_tb_memory (
 
   always @(posedge clk) begin
     int next;
-    if (!rst_n) begin
+    if (scramble) begin
+      m_axi_arready <= $urandom;
+      m_axi_rvalid <= $urandom;
+      m_axi_rdata <= {16{$urandom}};
+      m_axi_rid <= $urandom;
+      m_axi_rresp <= $urandom;
+      clear();
+    end
+    else if (!rst_n) begin
       m_axi_arready <= 0;
       m_axi_rvalid <= 0;
       clear();

@@ -19,12 +19,13 @@ package ebp_tb_pkg;
   longint unsigned cycle;
   int errors;
   int pattern;
+  bit scramble;
   bit error_rows [logic [39:0]];
   int unsigned late_rows [logic [39:0]];
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30)
+    if (errors <= 30 || errors % 100 == 0)
       $display("error at cycle %0d: %s", cycle, message);
   endfunction
 

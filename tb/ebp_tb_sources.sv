@@ -51,8 +51,21 @@ module ebp_tb_sources (
   endfunction
 
   always @(posedge clk) begin
+    if (scramble) begin
+      s_off_tvalid <= $urandom;
+      s_off_tdata <= $urandom % 64;
+      s_off_tlast <= $urandom;
+      s_idx_tvalid <= $urandom;
+      s_idx_tdata <= {$urandom, $urandom};
+      s_idx_tkeep <= $urandom;
+      s_idx_tlast <= $urandom;
+      offset_beats.delete();
+      index_beats.delete();
+      in_reset = 0;
+    end
+
     // both streams restart at a batch boundary, and beats pushed during the reset wait for its end
-    if (!rst_n) begin
+    else if (!rst_n) begin
       s_off_tvalid <= 0;
       s_idx_tvalid <= 0;
       if (!in_reset) begin
