@@ -70,7 +70,8 @@ foreach {insts orients side} $groups {
         if {![$inst isFixed]} {
             fail "$name is not fixed"
         }
-        if {($side eq "north" && [$box yMin] < $middle) || ($side eq "south" && [$box yMax] > $middle)} {
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($side eq "north" && $center < $middle) || ($side eq "south" && $center > $middle)} {
             fail "$name is not in the $side half"
         }
         if {$side eq "west" && [um [expr {[$box xMin] - [$core xMin]}]] > 0.2 * $width} {
@@ -129,7 +130,7 @@ foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
     } elseif {[$blockage getMaxDensity] < 100 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1
-              && [$box dx] >= [$core dx] * 0.9} {
+              && [$box getDX] >= [$core dx] * 0.9} {
         incr partial
     }
 }

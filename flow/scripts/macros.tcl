@@ -41,8 +41,9 @@ place_macro -macro_name $queue -location [list $west_x [on_track [expr {$cache_y
 
 # halos: no rows within one halo of a macro, and no short row beside one
 set macros [concat $cache $staging $tag $queue]
+set halo_dbu [ord::microns_to_dbu $halo]
 foreach name $macros {
-    set_macro_halo -macro_name $name -halo [list $halo $halo $halo $halo]
+    odb::dbBox_create [$block findInst $name] $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(EBP_ROW_MIN_WIDTH)
 
