@@ -98,11 +98,11 @@ if {[llength $staging] == 2 && [[[lindex $staging 0] getBBox] xMax] >= [[[lindex
 }
 
 # no row within a halo of a macro
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    foreach inst [concat $cache $staging] {
-        set macro [$inst getBBox]
-        set keep [ord::microns_to_dbu 1.9]
+set keep [ord::microns_to_dbu 1.9]
+foreach inst [concat $cache $staging] {
+    set macro [$inst getBBox]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
         if {[$box xMax] > [$macro xMin] - $keep && [$box xMin] < [$macro xMax] + $keep
             && [$box yMax] > [$macro yMin] - $keep && [$box yMin] < [$macro yMax] + $keep} {
             fail "row [$row getName] enters the halo of [$inst getName]"
