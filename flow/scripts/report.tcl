@@ -44,26 +44,36 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -format end \
     >> $::env(EBP_REPORTS)/setup_paths.rpt
 
-# the stall: the worst path of every stall register of the consume stage and
-# the cells on it
+# the stall: for every stall register of the consume stage, its worst path
+# and its worst path to a clock gate enable, with the cells on each
+set enables {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![regexp {consume.*stall} $name] || ![[$inst getMaster] isSequential]} continue
-    set path_end [lindex [find_timing_paths -from [get_pins $name/CLK] -path_delay max -scenes slow] 0]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend enables [get_pins [$inst getName]/ENA]
+    }
+}
+proc stall_path {register args} {
+    set path_end [lindex [find_timing_paths -from [get_pins $register/CLK] -path_delay max -scenes slow {*}$args] 0]
     set endpoint [get_full_name [[$path_end pin] instance]]
     set cells {}
     set buffers {}
     foreach pin [[$path_end path] pins] {
         set cell [$pin instance]
-        if {[get_full_name $cell] in [list $name $endpoint]} continue
+        if {[get_full_name $cell] in [list $register $endpoint]} continue
         dict set cells [get_full_name $cell] 1
         if {[regexp {^(BUF|INV)} [get_name [$cell cell]]]} {
             dict set buffers [get_full_name $cell] 1
         }
     }
-    puts [format "stall register %s: worst slack %.1f ps to %s through %d cells, %d of them buffers or inverters" \
-        $name [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] \
-        [dict size $cells] [dict size $buffers]]
+    return [format "%.1f ps to %s through %d cells, %d of them buffers or inverters" \
+        [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] [dict size $cells] [dict size $buffers]]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {consume.*stall} $name] && [[$inst getMaster] isSequential]} {
+        puts "stall register $name: worst slack [stall_path $name]"
+        puts "stall register $name: to the clock gate enables [stall_path $name -to $enables]"
+    }
 }
 
 # congestion estimate of the global router
