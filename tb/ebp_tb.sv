@@ -509,7 +509,12 @@ module ebp_tb;
           position = $urandom % offsets.size();
           offsets[position] = $urandom % (total + 1);
         end
-        1: repeat (random_range(1, 5)) indices.push_back(draw_index(fresh));
+        1: begin
+          int extra;
+          extra = random_range(1, 5);
+          repeat (extra)
+            indices.push_back(draw_index(fresh));
+        end
         default: offsets[offsets.size() - 1] += random_range(1, 4);
       endcase
     end
@@ -868,7 +873,7 @@ module ebp_tb;
     memory.latency_low = 60;
     memory.latency_high = 60;
     send_bags('{4, 1, 1}, '{f, f, f, f, g, f}, 0);
-    wait_idle(2000, "hits queued accepted the error");
+    wait_idle(2000, "hits queued before the error");
     check_counters("read errors");
     clear_status(4'b0001);
     expect_register(STATUS, 0, "READ_ERR cleared");
@@ -910,12 +915,9 @@ module ebp_tb;
 
   // register map, clamping, clearing, counters and table changes
   task automatic run_registers();
-    logic [31:0] data;
     logic [31:0] last_low;
     longint unsigned count;
     logic [31:0] indices [$];
-    logic [39:0] base;
-    bit done;
 
     expect_reset_values("after power-on");
     expect_register(8'h1c, 0, "unmapped");
@@ -1092,12 +1094,12 @@ module ebp_tb;
     read_register(STRIDE, stride_after);
 
     if (!control) begin
-      // a write completed accepted the reset edge is performed and then cleared, a later one is kept
+      // a write completed before the reset edge is performed and then cleared, a later one is kept
       edge_seen = lite.core_reset_cycle;
       if (!write_done || !read_done)
         fail($sformatf("%s: response lost (write %0d, read %0d)", where, write_done, read_done));
       if (handshakes < edge_seen && stride_after !== 1)
-        fail($sformatf("%s: STRIDE %h, the write came accepted the reset", where, stride_after));
+        fail($sformatf("%s: STRIDE %h, the write came before the reset", where, stride_after));
       if (handshakes > edge_seen && stride_after !== {16'd0, value})
         fail($sformatf("%s: STRIDE %h, the write came after the reset", where, stride_after));
       if (stride_after !== 1 && stride_after !== {16'd0, value})
@@ -1243,6 +1245,7 @@ module ebp_tb;
     logic [32:0] offset_lines [$];
     logic [519:0] beat_line;
     logic [47:0] expected_count;
+    longint unsigned count_value;
     logic [31:0] expected_word;
     string folder;
 
@@ -1369,8 +1372,6 @@ module ebp_tb;
     error_rows.delete();
     pattern = 0;
   endtask
-
-  longint unsigned count_value;
 
   initial begin
     cycle = 0;

@@ -39,7 +39,6 @@ module ebp_tb_lite (
   bit data_done;
   longint address_cycle;
   longint data_cycle;
-  longint response_cycle;
 
   // read channel
   bit read_busy;
@@ -50,7 +49,6 @@ module ebp_tb_lite (
   logic [31:0] read_data;
   int read_wait;
   longint read_address_cycle;
-  longint read_data_cycle;
 
   // reset tracking and protocol history
   bit control_reset_seen;
@@ -97,7 +95,6 @@ module ebp_tb_lite (
     data_done = 0;
     address_cycle = -1;
     data_cycle = -1;
-    response_cycle = -1;
     write_dropped = 0;
     write_started = 0;
     write_busy = 1;
@@ -113,7 +110,6 @@ module ebp_tb_lite (
     read_wait = skew > 0 ? random_range(0, skew) : 0;
     read_waiting = 0;
     read_address_cycle = -1;
-    read_data_cycle = -1;
     read_dropped = 0;
     read_started = 0;
     read_busy = 1;
@@ -191,7 +187,6 @@ module ebp_tb_lite (
           else begin
             if (s_ctl_bresp !== 2'b00)
               fail($sformatf("write response %0d", s_ctl_bresp));
-            response_cycle = cycle;
             write_busy = 0;
           end
         end
@@ -245,7 +240,6 @@ module ebp_tb_lite (
             if (s_ctl_rresp !== 2'b00)
               fail($sformatf("read response %0d", s_ctl_rresp));
             read_data = s_ctl_rdata;
-            read_data_cycle = cycle;
             read_busy = 0;
             read_waiting = 0;
           end

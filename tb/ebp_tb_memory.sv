@@ -27,7 +27,6 @@ module ebp_tb_memory (
   int arready_percent;
   int rvalid_percent;
   int cap;
-  bit in_order;
 
   read_t reads [$];
   bit id_busy [32];
@@ -36,8 +35,6 @@ module ebp_tb_memory (
   longint unsigned total_reads;
   longint unsigned address_count;
   longint unsigned error_count;
-  longint unsigned last_address_cycle;
-  logic [39:0] last_address;
   bit address_pending;
   logic [44:0] pending_address;
 
@@ -47,7 +44,6 @@ module ebp_tb_memory (
     arready_percent = 100;
     rvalid_percent = 100;
     cap = 32;
-    in_order = 0;
     total_reads = 0;
     peak_outstanding = 0;
     m_axi_arready = 0;
@@ -84,11 +80,8 @@ module ebp_tb_memory (
   function automatic int pick_read();
     int ready [$];
     foreach (reads[i])
-      if (reads[i].due <= cycle) begin
-        if (in_order)
-          return i;
+      if (reads[i].due <= cycle)
         ready.push_back(i);
-      end
     if (ready.size() == 0)
       return -1;
     return ready[$urandom % ready.size()];
@@ -134,8 +127,6 @@ module ebp_tb_memory (
           peak_outstanding = outstanding;
         address_count++;
         total_reads++;
-        last_address = m_axi_araddr;
-        last_address_cycle = cycle;
         start_read(m_axi_arid, m_axi_araddr);
       end
       address_pending = m_axi_arvalid && !m_axi_arready;
