@@ -1,0 +1,77 @@
+ifndef EBP_SLOW_LIBS
+include flow/flow.mk
+endif
+
+# the newest database of the flow, or the one given on the command line
+EBP_DB ?= $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,build/ebp/$(stage).odb)))
+CHECKS_OUT ?= build/checks
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
+CHECKS_CORNERS = ss ff
+
+.PHONY: checks checks-database check-scan check-xprop check-vt check-stall check-clocks check-utilization \
+	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner))
+
+checks: check-scan check-xprop check-vt check-stall check-clocks check-utilization
+
+checks-database:
+	@test -n "$(EBP_DB)" -a -f "$(EBP_DB)" || { echo "FAIL no database: '$(EBP_DB)'"; exit 1; }
+	mkdir -p $(CHECKS_OUT)
+
+# scan shift through every chain on the netlist of the database, or on the
+# netlist given as EBP_SCAN_NETLIST
+CHECKS_SCAN = $(CHECKS_OUT)/scan
+EBP_SCAN_NETLIST ?= $(CHECKS_SCAN)/ebp.v
+
+# cell models from the slow corner's Liberty; the clock gate's comes from sim/
+CHECKS_CELLS = $(foreach lib,$(EBP_SLOW_LIBS),read_liberty -ignore_miss_func $(lib);)
+
+check-scan: checks-database
+	mkdir -p $(CHECKS_SCAN)
+	$(if $(filter $(CHECKS_SCAN)/ebp.v,$(EBP_SCAN_NETLIST)),EBP_DB=$(EBP_DB) EBP_NETLIST=$(EBP_SCAN_NETLIST) \
+		$(CHECKS_OPENROAD) checks/scan_netlist.tcl > $(CHECKS_SCAN)/netlist.log)
+	yosys -q -l $(CHECKS_SCAN)/cells.log -p '$(CHECKS_CELLS) write_verilog -noattr $(CHECKS_SCAN)/cells.v'
+	set -o pipefail; EBP_NETLIST=$(EBP_SCAN_NETLIST) EBP_CHAINS=$(CHECKS_SCAN)/chains.txt \
+		$(CHECKS_OPENROAD) checks/scan_trace.tcl | grep -E "^(chain|scan|FAIL)" | tee $(CHECKS_OUT)/scan.log
+	iverilog -g2005 -o $(CHECKS_SCAN)/bench -s scan_bench checks/scan_bench.v $(EBP_SCAN_NETLIST) \
+		$(CHECKS_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v rtl/macros/*.v
+	set -o pipefail; vvp -n $(CHECKS_SCAN)/bench +chains=$(CHECKS_SCAN)/chains.txt | tee -a $(CHECKS_OUT)/scan.log
+	grep -q "^PASS" $(CHECKS_OUT)/scan.log
+
+# four-state simulation of the RTL from unknown registers, with a little traffic
+EBP_RTL ?= rtl
+
+check-xprop:
+	mkdir -p $(CHECKS_OUT)
+	iverilog -g2005 -o $(CHECKS_OUT)/xprop.vvp -s xprop_bench checks/xprop_bench.v $(EBP_RTL)/*.v \
+		$(EBP_RTL)/macros/*.v sim/ICGx1_ASAP7_75t_R.v
+	set -o pipefail; vvp -n $(CHECKS_OUT)/xprop.vvp | tee $(CHECKS_OUT)/xprop.log
+	grep -q "^PASS" $(CHECKS_OUT)/xprop.log
+
+# share of SLVT cells; the specification's limit
+EBP_SLVT_LIMIT = 28
+
+check-vt: checks-database
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_SLVT_LIMIT=$(EBP_SLVT_LIMIT) $(CHECKS_OPENROAD) checks/vt.tcl \
+		| tee $(CHECKS_OUT)/vt.log
+
+check-utilization: checks-database
+	set -o pipefail; EBP_DB=$(EBP_DB) $(CHECKS_OPENROAD) checks/utilization.tcl | tee $(CHECKS_OUT)/utilization.log
+
+# stall path at both corners; SPEF files per corner when extracted
+EBP_SPEF_SS ?=
+EBP_SPEF_FF ?=
+checks_spef = $(EBP_SPEF_$(subst ss,SS,$(subst ff,FF,$(1))))
+checks_filter = grep -E -v "^\[(INFO|WARNING)"
+
+check-stall: $(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner))
+
+$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner)): check-stall-%: checks-database
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+		$(CHECKS_OPENROAD) checks/stall.tcl | tee $(CHECKS_OUT)/stall_$*.log | $(checks_filter)
+
+# insertion delay, skew and clock slew at both corners, after the tree
+check-clocks: $(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner))
+
+$(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner)): check-clocks-%: checks-database
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+		$(CHECKS_OPENROAD) checks/clocks.tcl | tee $(CHECKS_OUT)/clocks_$*.log | $(checks_filter)
