@@ -59,7 +59,7 @@ proc stall_path {register args} {
     set buffers {}
     foreach pin [[$path_end path] pins] {
         set cell [$pin instance]
-        if {[get_full_name $cell] in [list $register $endpoint]} continue
+        if {[get_full_name $cell] in [list $register $endpoint ""]} continue
         dict set cells [get_full_name $cell] 1
         if {[regexp {^(BUF|INV)} [get_name [$cell cell]]]} {
             dict set buffers [get_full_name $cell] 1
