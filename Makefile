@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+CONFIG := signoff/ebp.toml
+
+include flow/flow.mk
+-include checks/checks.mk
+
+.PHONY: help ci bench mutants coverage early model model-test times
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make place     synthesis, floorplan and placement"
+	@echo "make signoff   full rebuild to GDS, then the sign-off run and the project checks"
+	@echo "make model     Murphi models of the miss protocol and the consume pipeline"
+
+# a fresh checkout gets commit times, so a kept build folder rebuilds only what changed
+times:
+	bash tools/commit_times.sh
+
+model-test:
+	python3 model/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j 4 --out build/signoff-bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-mutants
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff-coverage
+
+early: build/ebp/3_place.odb
+	signoff run $(CONFIG) --early build/ebp/3_place.odb -j 4 --out build/signoff-early
+
+model:
+	bash model/murphi/run.sh
+
+ci: model-test mutants early check-floorplan

@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is in
+picoseconds at the slow corner (SS, 0.63 V, 100 C) unless the column says
+otherwise. A dash means the figure does not exist at that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS (FF)
+     - Overflow
+     - DRC
+     - Cells
+     - Core area (um2)
+     - Record
+   * - 01
+     - 39734d2 (RTL cfdc8f2)
+     - detailed placement
+     - +12.6
+     - 0
+     - not analysed
+     - 0 (estimate)
+     - -
+     - 62,559 + 5,098 taps
+     - 32,369
+     - 01-first-placement.rst
