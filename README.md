@@ -1,0 +1,78 @@
+# ebp: embedding-bag pooling unit
+
+`ebp` sums embedding rows into pooled vectors for a recommendation inference
+accelerator. It takes bag end offsets and row indices on two AXI4-Stream
+inputs, looks each row up in a direct-mapped cache of 256 rows, fetches
+misses over an AXI4 read master with up to 32 reads outstanding, sums the
+rows of each bag in 64 lanes of 24-bit adders and sends each pooled vector
+as three 512-bit beats. A 256-bit pass-through bus crosses the block in two
+cycles. It is built as one flat hard macro on ASAP7 at 1.06 GHz (943 ps)
+with eight SRAM macros, and the chip carries 16 copies.
+
+![placed ebp](doc/images/placed.png)
+
+The picture is the placed design of run 01 (cache data macros in two facing
+pairs in the north half, staging macros in the south half, tag and queue
+macros in the west strip, the pass-through band between the macro rows).
+
+**Status: not signed off.** The design has not been routed yet, so no
+`signoff run` has judged timing, layout or the decks.
+
+## Targets
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS +12.6 ps, TNS 0 (ideal clocks) | run 01 |
+| Placed slack before routing | within 5% of the period (-47 ps) | +12.6 ps | run 01 |
+| Hold at FF | no violation | not analysed yet | - |
+| Sustained rows per cycle (64 lanes) | at least 0.8 | 0.8333 (hit rate 0.80) | bench `test=workload`, commit 0f7bb7f |
+| Stall path | single cycle, no exception | +89.3 ps, 14 cells, 2 buffers (placed, SS, ideal clocks) | run 01 |
+| SLVT share | at most 28% of cells | 0% (placed) | run 01 |
+| Cells | about 48,000 (ceiling 96,000) | 62,559 placed, plus 5,098 taps | run 01 |
+| Utilization at floorplan | 54% | 54.08% | run 01 |
+| Outline | height 1.25 x width | core 161.136 x 200.880 um | run 01 |
+| Static IR drop | 3% per rail | not run | - |
+| Sign-off | SIGNOFF PASS | not run | - |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file; `rtl/macros/` holds the project's models of the four SRAM types |
+| `sim/` | simulation model of the ASAP7 clock-gate cell for the project's own Icarus runs |
+| `tb/` | self-checking top-level testbench; `tb/pending` lists its open items |
+| `model/` | reference model, case generator and Murphi models |
+| `tests/cases/` | test cases written by `model/make_cases.py` |
+| `flow/` | ORFS synthesis settings, constraints by mode and the project's own Tcl stages |
+| `checks/` | the project's own checks: scan shift, four-state reset, Vt share, stall path, clock insertion, utilization |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `doc/` | specification (reStructuredText) |
+| `runs/` | table of runs and records of the runs that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` is signed off. It also uses OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys,
+Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model` only,
+the Debian package `rumur`.
+
+## Commands
+
+The test command, which `.ci/run` calls on every landing:
+
+    make ci
+
+It runs the reference model's self-tests, the testbench and the mutants
+through `signoff run --only lock,design,bench,mutants`, the flow through
+detailed placement, `signoff run --early` on the placed database and the
+floorplan and scan check.
+
+| Command | What it does |
+|---|---|
+| `make place` | synthesis, floorplan, pins, macros, taps, grid, scan swap, placement and scan stitch under `build/ebp/` |
+| `make bench` | the testbench runs through `signoff` |
+| `make model` | the Murphi models (outside CI, about 11 minutes) |
+| `make times` | gives a fresh checkout its commit times, so a kept `build/` rebuilds only stages whose inputs changed |
+
+`build/` is not committed. Every result is rebuilt from committed files.
