@@ -64,6 +64,8 @@ A core reset alone:
   handshakes before that edge is performed before the reset takes hold and
   is then cleared by it; its response is still given, with OKAY. A read
   that completed its address handshake before that edge returns its data.
+  A handshake at that edge itself counts as completed before it, because
+  the ready outputs were driven high before the edge.
 
 The AXI4 read subordinate, both stream sources and the output sink must be
 reset together with ``rst_n``, as the AXI protocols require of both ends of
