@@ -104,7 +104,9 @@ each as a hit or a miss in five stages.
        registers are loaded with a read of set ``index[7:0]``.
    * - L1 (read)
      - The tag macro samples the read. The row address
-       ``base + index * stride * 64`` starts in a three-cycle multiplier.
+       ``base + index * stride * 64`` starts in ``ebp_address``, which
+       takes four cycles and hands it to the tracker one cycle after the
+       miss allocates.
    * - L2 (data)
      - The tag word is on the macro outputs and is captured.
    * - L3 (compare)
@@ -122,8 +124,7 @@ so no entry is issued in that cycle and every miss costs the lookup one
 cycle. The entries behind a miss read the tag word before that write lands,
 so the comparison in L3 takes, newest first, the tag of a miss in L4, the
 tag of the write on the pins and the tag written one cycle earlier, when one
-of them is for the same set. Two equal indices in a row therefore give one
-miss and one hit.
+of them is for the same set.
 
 An entry is issued only when the queue, counting the entries in flight, has
 room for it and, unless it is an empty bag, when a tracker entry and a
@@ -141,31 +142,58 @@ An error response clears a valid flip-flop through the lookup. The tracker
 sends the index of the failed read, which passes L0 to L4 like an entry, and
 the set's valid flip-flop is cleared in L4 only if the set still holds that
 index's tag. A clear is dropped when the table has changed since the read.
+It takes one issue slot of the lookup, and an error response that arrives
+while a clear is pending waits in the AXI4 input register.
 
 Lookahead queue
 ~~~~~~~~~~~~~~~
 
 The queue holds 128 entries in ``fakeregfile_128x64``, with both clock pins
-on ``clk``. An entry holds 19 bits: the staging slot, the set, the outcome,
-the mark and the first, last and empty flags. The read side fills a
-four-entry prefetch buffer of flip-flops in front of the consume stage, and
-a queue read is issued only when the buffer has room for it and for every
-read in flight. The buffer also keeps each entry's present bit, which
-follows the tracker's slot table one cycle late. The queue is outside the
-stall.
+on ``clk``. An entry uses 19 of the 64 bits of a word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - empty bag
+   * - 1
+     - first row of a bag
+   * - 2
+     - last row of a bag
+   * - 3
+     - mark from the unpacker
+   * - 4
+     - hit
+   * - 12:5
+     - set
+   * - 18:13
+     - staging slot
+
+The row address stays in the tracker. The read side takes three stages
+(pins, macro, landing register) and fills a five-entry prefetch buffer of
+flip-flops in front of the consume stage. A queue read is issued only when
+the buffer has room for it and for every read in flight. The present bit of
+an entry is looked up from the landing register, so the macro output reaches
+a register before any logic, and in the buffer it follows the tracker's slot
+table one cycle late. The queue is outside the stall.
 
 Miss tracker and staging buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tracker has 32 entries, one per AXI4 ID (``m_axi_arid`` is the entry
 number). An entry holds the index, the row address computed at lookup, its
-staging slot and an open flag. A miss merges with an open entry of the same
-index, including an entry that is being allocated in the same cycle, and
-shares its read and its staging slot. An entry closes when its row is
-written into the staging buffer and when the table changes, so a lookup
-under a new table never shares a read issued under the old one. Reads are
-issued in order of allocation, one per cycle, while fewer than ``MISS_CAP``
-are outstanding.
+staging slot and a mergeable flag. A miss merges with a mergeable entry of
+the same index, including an entry that is being allocated in the same
+cycle, and shares its read and its staging slot. The flag is cleared when
+the row is written into the staging buffer and when the table changes, so a
+miss merges only while the read is outstanding, and a lookup under a new
+table never shares a read issued under the old one. A free entry and a free
+slot are each kept ready in a register as a one-hot pick, and both are
+reserved when the lookup issues. Reads are issued in order of allocation,
+one per cycle. A read counts against ``MISS_CAP`` from ARVALID until its row
+is written into the staging buffer.
 
 The staging buffer has 64 slots, each a row in the two ``fakeram7_64x256``
 macros (macro h holds elements 32h to 32h + 31). The slot table keeps for
@@ -186,7 +214,22 @@ Consume stage
 ~~~~~~~~~~~~~
 
 The consume stage takes entries from the prefetch buffer in queue order and
-delivers one row per cycle to the lanes through five stages.
+delivers one row per cycle to the lanes through five stages. The register
+groups of ``ebp_consume`` are named after the stage they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+   * - C1
+     - ``stage_*``, staging read issued
+   * - C2
+     - ``issue_*``, cache access issued
+   * - C3
+     - ``macro_*``, row on the macro outputs
+   * - C4
+     - ``row_*``, row in the lane registers
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +315,7 @@ Accumulator array
 
 Each lane (``ebp_lane``) holds an 8-bit staged row register, an 8-bit row
 register, a 24-bit accumulator, a 24-bit holding register and its own copy
-of the beat select. The adder adds the
+of the beat select, a one-hot register of 3 bits. The adder adds the
 sign-extended INT8 element to the accumulator, or to 0 on the first row of a
 bag, and the sum is exact within a bag of 65,536 rows. Lanes 0 to 31 sit in
 the west channel between cache data macros 0 and 1, lanes 32 to 63 in the
@@ -280,23 +323,25 @@ east channel between macros 2 and 3.
 
 ``LANES`` is 64 or 32. At 32 lanes lane k owns elements 2k and 2k + 1,
 keeps an accumulator and a holding register for each, and adds them with one
-adder while every entry passes the consume stage twice. Lanes 0 to 15 stay
-in the west channel and lanes 16 to 31 in the east channel.
+adder while every entry passes the consume stage twice (phases 0 and 1),
+reading the macros again on the second pass. The slot is released and the
+holding registers are loaded on phase 1. Lanes 0 to 15 stay in the west
+channel and lanes 16 to 31 in the east channel.
 
 Output stage
 ~~~~~~~~~~~~
 
-The holding registers and their mark are loaded together from C4. The
-output stage then sends the 1536-bit vector as three beats, element k at
-bits 24k + 23 to 24k. The west channel owns bits 0 to 767 and the east
-channel bits 768 to 1535. Each lane drives only the bits of the beat on the
-port, so the three beats merge by an OR. Beat 0 comes from the west channel,
-beat 2 from the east channel, and beat 1 takes its lower half from the west
-channel and its upper half from the east channel. Each channel therefore
-sends 512 wires east, and an OR per bit in the east strip drives
-``m_out_tdata``. The beat counter and ``m_out_tvalid`` are registers that
-advance on ``m_out_tready`` alone. ``m_out_tlast`` is high on beat 2 and
-``m_out_tuser`` carries the vector's mark.
+The holding registers and their mark are loaded together from C4, and the
+output stage then sends the vector as three beats. The west channel owns
+bits 0 to 767 of the vector and the east channel bits 768 to 1535. Each lane ANDs every holding bit with the bit of
+its beat in the beat select, so it drives only the bits of the beat on the
+port, and the three beats merge by an OR. Each bit of ``m_out_tdata`` is
+therefore a 3:1 multiplexer built as AND and OR behind the beat select
+registers. Beat 0 comes from the west channel, beat 2 from the east channel,
+and beat 1 takes its lower half from the west channel and its upper half
+from the east channel. Each channel therefore sends 512 wires east, and the
+three-input OR per bit lies in the east strip. The beat counter and ``m_out_tvalid`` are registers that
+advance on ``m_out_tready`` alone.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -372,9 +417,14 @@ Sizes and margins
 Cells
 ~~~~~
 
-The design is planned at about 48,000 placed cells at 64 lanes (estimate).
-The flip-flops, counted from the registers of the units, come to about
-10,700 (estimate).
+The design was planned at about 48,000 placed cells and 8,500 flip-flops
+at 64 lanes (estimate). Synthesis in run 01 gave 62,415 cells, among them
+10,899 flip-flops and 257 clock gates, and run 01 placed 62,559 cells
+besides 5,098 taps. The count is above the estimate and within the
+specification's ceiling of 96,000 cells. Most of the extra flip-flops are
+in the tracker's 32 entries and in the lanes' row, sum and holding
+registers. Counted from the register widths of the RTL, the units come to
+about 10,700 flip-flops (estimate).
 
 .. list-table::
    :header-rows: 1
@@ -407,19 +457,20 @@ The flip-flops, counted from the registers of the units, come to about
      - about 10,700
 
 The rest of the cells are the lane adders and beat gates, the tracker's
-index comparators and table multiplexers, the multiplier, the output ORs,
-about 1,400 hold buffers on macro inputs (the macros need 50 ps of hold),
-and the buffers of the clock trees, the stall tree and timing repair.
-``LANES`` is set from the first synthesis, between 32 and 64, to the value
-whose placed count comes nearest 48,000. At 32 lanes the count falls only by
-about 2,500 cells (estimate), since every element keeps its accumulator and
-holding register and only adders and row registers go. The specification's
-cell limit is 96,000.
+index comparators and table multiplexers, the address adder tree, the
+output ORs, the hold buffers on macro inputs (about 1,400, estimate, since
+the macros need 50 ps of hold), and the buffers of the clock trees, the
+stall tree and timing repair.
 
-Scan flip-flops (``SDFHx1``, 1.35 by 0.27 um) make about 3,900 um2, and
-about 37,300 other cells at an average of 0.087 um2 make about 3,200 um2, so
-the standard cells need about 7,100 um2 (estimate), against a first estimate
-of 6,700 um2.
+``LANES`` stays at 64. At 32 lanes every row takes two cycles in the
+consume stage, which then limits the rate to 0.5 rows per cycle, so the
+throughput goal of 0.8 cannot be met. The 32-lane count would come nearer
+48,000, though only by about 2,500 cells (estimate), since every element
+keeps its accumulator and holding register and only adders and row
+registers go.
+
+The standard cells of run 01 cover 8,144 um2 after synthesis, against a
+first estimate of 6,700 um2.
 
 Throughput
 ~~~~~~~~~~
@@ -429,6 +480,8 @@ delivers 1 / 1.2 = 0.833 rows per cycle. The consume stage can take one row
 per cycle at 64 lanes, so the lookup sets the rate and the consume stage
 waits or stalls for about 17% of its cycles without loss. To reach
 0.8 rows per cycle every other loss must stay under 4% (0.833 x 0.96 = 0.8).
+The sustained run (testbench ``test=workload``) measured 0.8333 rows per
+cycle at a hit rate of 0.80.
 
 .. list-table::
    :header-rows: 1
@@ -452,8 +505,9 @@ waits or stalls for about 17% of its cycles without loss. To reach
    * - Table changes
      - none in the run
 
-At 32 lanes the consume stage limits the rate to 0.5 rows per cycle, and the
-run must reach 0.4. The queue then fills, so misses rarely stall the lanes.
+Bags of one row are not part of the goal. Each of them closes behind a
+full holding register, stalls and replays, so they run at about one vector
+per 6 cycles (estimate).
 
 Lookahead depth and occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,8 +564,12 @@ drives.
    * - Slack
      - about +470
 
-The stall's worst slack and buffer depth are measured at SS and FF on the
-routed database. The accumulate loop (24-bit adder and first-row select) is
+Run 01 measured the placed stall paths at SS with ideal clocks. The paths
+to the clock gate enables have +353.2 ps of slack through 6 cells, 5 of
+them buffers or inverters. The worst path from the stall register, +89.3 ps
+through 14 cells, ends at the tracker's slot credit, because a slot is not
+released while the stall is high. The final figures are measured at SS and
+FF on the routed database. The accumulate loop (24-bit adder and first-row select) is
 also single-cycle, about 250 ps (estimate).
 
 Macro timing
@@ -550,7 +608,9 @@ Port delays are counted from the mean clock arrival at the registers, with
 minimum delays of 0 ps, ``BUFx4_ASAP7_75t_R`` driving every input and
 10 fF on every output. Every input goes into a register through at most a
 few gates, and every output comes from a register, except ``m_out_tdata``,
-which passes the 2:1 beat multiplexer. The last column subtracts a register
+which passes the 3:1 beat multiplexer. In run 01 that path, from a lane's
+beat select to ``m_out_tdata``, was the worst placed path (+12.6 ps, ideal
+clocks). The last column subtracts a register
 setup of 25 ps and 8 ps of clock derate and divides by 1.05 for the data path
 derate (estimate).
 
@@ -611,12 +671,18 @@ derate (estimate).
      - 1388
      - 1290
      - control reset pipeline and engine handshake registers
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - north
      - 470 (``func``), 2500 (``shift``)
      - 445, 7472
      - 392
-     - first and last flip-flop of each chain
+     - first and last flip-flop of each ``clk`` chain
+   * - ``scan_in[15]``, ``scan_out[15]`` on ``ctl_clk``
+     - north
+     - 470 of 1886 (``func``), 2500 (``shift``)
+     - 1388, 7472
+     - 1290
+     - first and last flip-flop of the ``ctl_clk`` chain
 
 ``scan_en`` is held at a constant in each mode and is not timed at speed.
 Registers on port paths are kept within 30 ps of the mean clock arrival.
@@ -695,12 +761,13 @@ Modes
      - ``flow/sdc/ebp_shift.sdc``
 
 Scan is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,
-``scan_en``). The ports are in the RTL with the outputs tied low. After
+``scan_en``). The ports are in the RTL with the outputs tied low. Before
 global placement the project's scan stage swaps every flip-flop for an
-``SDFHx1`` cell and stitches the chains by location. No chain mixes the two
-clocks, so one chain holds the ``ctl_clk`` flip-flops (about 150, estimate)
-and 15 chains share the ``clk`` flip-flops (about 610 each, estimate). The
-ASAP7 scan flip-flops have only a QN output, so each flip-flop inverts the
+``SDFHx1`` cell, and after it the chains are stitched by location. No chain
+mixes the two clocks. In run 01 chains 0 to 14 share the 10,810 ``clk``
+flip-flops, 720 or 721 each, and chain 15 holds the 89 ``ctl_clk``
+flip-flops, so ``scan_in[15]`` and ``scan_out[15]`` are timed on
+``ctl_clk``. The ASAP7 scan flip-flops have only a QN output, so each flip-flop inverts the
 shifted data and a chain of odd length returns its pattern inverted. The
 macros are not on the chains.
 
@@ -721,26 +788,28 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle whose height is 1.25 times its width, with the
-long edges east and west. At 54% utilization of cells and macros over the
-core, the first estimate of 6,700 um2 of standard cells gives a core of
-(6,700 + 9,362) / 0.54 = 29,745 um2, so a width of
-sqrt(29,745 / 1.25) = 154.3 um and a height of 192.8 um. The register count
-above (7,100 um2) gives 156.2 by 195.2 um. Both are estimates. The outline is
-set from the first synthesis with the same arithmetic and fixed at RTL
+long edges east and west, and is set for 54% utilization of cells and
+macros over the core. The first estimate of 6,700 um2 of standard cells
+gave (6,700 + 9,362) / 0.54 = 29,745 um2, a core of 154.3 by 192.8 um, on
+which the macro plan below is drawn. Run 01 set the outline from the
+synthesized area of 8,144 um2, which gives (8,144 + 9,362) / 0.54 =
+32,419 um2 and, on the placement grid, a core of 161.136 by 200.880 um
+(54.08%) in a die of 165.456 by 205.200 um. The outline is fixed at RTL
 freeze.
 
 Placement
 ~~~~~~~~~
 
 The data flow from west to east and from the south decides the placement.
-Coordinates are in um from the core's lower-left corner and are drawn for
-the outline of 154.3 by 192.8 um. A larger outline adds its width to the
-lane channels and the east strip and its height to the north strip.
+Coordinates are in um from the core's lower-left corner, as placed in
+run 01. The plan is drawn for a core of 154.3 by 192.8 um, and a larger
+outline adds a third of its extra width to each lane channel and to the
+east strip, and its extra height to the north strip.
 
 .. code-block:: text
 
    north: s_ctl_, clocks, resets, scan
-   +------------------------------------------------------------------+ 192.8
+   +------------------------------------------------------------------+ 200.9
    |                      ebp_regs                                    |
    |     +-----+ +-------+ +-----+  +-----+ +-------+ +-----+         | 174.0
    | tag | D0  | | west  | | D1  |  | D2  | | east  | | D3  |         |
@@ -768,49 +837,50 @@ lane channels and the east strip and its height to the north strip.
    * - ``fakeram7_256x32``
      - tags
      - MY
-     - (12.0, 130.0)
+     - (12.042, 129.984)
      - east, the lookup
    * - ``fakeregfile_128x64``
      - queue
      - MY
-     - (12.0, 92.0)
+     - (12.042, 92.016)
      - east, the consume stage
    * - ``fakeram_256x128`` D0
      - elements 0 to 15
      - MY
-     - (26.0, 90.0)
+     - (26.028, 90.0)
      - east, west channel
    * - ``fakeram_256x128`` D1
      - elements 16 to 31
      - R0
-     - (66.72, 90.0)
+     - (69.066, 90.0)
      - west, west channel
    * - ``fakeram_256x128`` D2
      - elements 32 to 47
      - MY
-     - (87.44, 90.0)
+     - (89.802, 90.0)
      - east, east channel
    * - ``fakeram_256x128`` D3
      - elements 48 to 63
      - R0
-     - (128.16, 90.0)
+     - (132.840, 90.0)
      - west, east channel
    * - ``fakeram7_64x256`` S0
      - elements 0 to 31
      - MY
-     - (36.0, 8.0)
+     - (39.312, 8.016)
      - east, slot logic
    * - ``fakeram7_64x256`` S1
      - elements 32 to 63
      - R0
-     - (97.0, 8.0)
+     - (103.086, 8.016)
      - west, slot logic
 
 The four cache data macros stand in the north half as two facing pairs, and
-each pair's pins face a 20 um channel that holds the 32 lanes fed by the
-pair, with their holding registers and beat selects. Only 512 wires from each
-channel travel east. The staging macros stand below the channels that they
-feed and face the column between them, which holds the staging pin registers
+each pair's pins face a channel (24 um on the planned core, 26.3 um in
+run 01) that holds the 32 lanes fed by the pair, with their holding
+registers and beat selects. Only 512 wires from each channel travel east.
+The staging macros stand centred below the channels that they feed and face
+the column between them, which holds the staging pin registers
 and the slot table. The AXI4 input register and the AR registers run along
 the south edge under them, and the tracker sits toward the south-west corner.
 The west strip holds the unpacker beside its pins and the tag and queue
@@ -867,8 +937,10 @@ Pins
      - M5, M7
 
 ``pt_in_data[i]`` and ``pt_out_data[i]`` are placed at the same height, as
-are ``pt_in_valid`` and ``pt_out_valid``, all within the band. The pin order
-is written by the flow and handed to both neighbors. The ``m_axi_r`` pins lie
+are ``pt_in_valid`` and ``pt_out_valid``, all within the band. Along each
+edge the pins alternate between the edge's two layers, each on a track of
+its layer. ``flow/scripts/pins.tcl`` writes the pin order to
+``build/ebp/reports/pin_order.txt``, which is handed to both neighbors. The ``m_axi_r`` pins lie
 under the staging macros, beside the AXI4 input register.
 
 Vt plan
@@ -929,9 +1001,10 @@ positions are in um from the die's lower-left corner.
 
 For the drop analysis each net is fed from bumps on a staggered 40 um pitch
 over its own M9 straps. VDD bumps are at (10 + 40i, 20 + 40j) and VSS bumps
-at (30 + 40i, 40 + 40j), for every point inside the core. On the first
-outline these are 20 VDD points (x = 10, 50, 90, 130 and y = 20, 60, 100,
-140, 180) and 16 VSS points (x = 30, 70, 110, 150 and y = 40, 80, 120, 160).
+at (30 + 40i, 40 + 40j), for every point inside the core. On the outline of
+run 01 these are 20 VDD points (x = 10, 50, 90, 130 and y = 20, 60, 100,
+140, 180) and 20 VSS points (x = 30, 70, 110, 150 and y = 40, 80, 120, 160,
+200).
 
 The static drop must stay within 3% of the supply on each rail, 21 mV at the
 typical corner's 0.70 V. The macros are counted at 3.0 mW for each
@@ -961,54 +1034,44 @@ status bit and counter against the model. It runs on RTL and netlists.
      - Traffic and checks
    * - ``test=workload``
      - The sustained run. 80% of indices come from a hot set loaded before
-       the measured window, the hot rows in distinct sets and the cold rows
-       in sets that no hot row uses, so the measured hit rate is the drawn
-       one. Bags of 32 rows, 100 cycles from AR handshake to R beat,
-       out-of-order returns. Prints ``FIGURE rows_per_cycle`` and the
-       measured hit rate, checks that no beat is repeated, and gives the
-       activity for power.
+       the measured window, the hot rows in sets 0 to 199 and the cold rows
+       in sets 200 to 255, so the measured hit rate is the drawn one. Bags
+       of 32 rows, 100 cycles from AR handshake to R beat, out-of-order
+       returns. Prints ``FIGURE rows_per_cycle`` and ``FIGURE hit_rate``,
+       fails on a repeated beat, and gives the activity for power.
    * - ``test=random``
-     - Random traffic with back-pressure on every port, random latency and
-       order, duplicate indices, set conflicts and a stride of 0.
-   * - ``test=bags``
-     - Empty, one-row, two-row and 65,536-row bags and an oversize bag, rows
-       at the INT8 extremes, batches of empty bags only, under random
-       ``m_out_tready``.
-   * - ``test=regs``
-     - Reset values, every register, ``STATUS`` clearing, counter read pairs,
-       ``MISS_CAP`` limits, and changes of base and stride between batches
-       and under traffic.
-   * - ``test=resets``
-     - Each reset alone and both together at their minimum lengths, in
-       mid-traffic, from a random state, in each cycle of a transfer between
-       ``clk`` and ``ctl_clk``, with a read pending, with an AXI4-Lite write
-       at the reset's first edge, and with an access in the first cycle after
-       each reset ends.
-   * - ``test=errors``
-     - Error responses on rows that are then hit, mismatched TLASTs in both
-       directions and malformed offsets.
+     - Random traffic with back-pressure on every port, random latency,
+       order and ``MISS_CAP``, random bases and strides (0 among them),
+       duplicate indices, set conflicts, error responses and TLAST
+       mismatches. Run with seeds 1 and 2.
+   * - ``test=extremes``
+     - Empty, one-row, two-row and 65,536-row bags with rows at both INT8
+       extremes, and an oversize bag with ``SIZE_ERR`` and its clearing.
    * - ``test=stalls``
-     - Output back-pressure and late rows timed to start the stall in each
-       cycle after a read, returns arriving during a stall, and one-row and
-       two-row bags under random ``m_out_tready``.
+     - Eviction and return in one set with and without a merge, a hit and a
+       fill of one set with output back-pressure timed to each of 64 cycles,
+       misses P, N and X with N returning 1 to 48 cycles late, and one-row
+       and two-row bags under random ``m_out_tready``.
+   * - ``test=errors``
+     - Batches of empty bags only, malformed offsets, TLAST mismatches in
+       both directions, error responses on rows that are then hit, and a
+       core reset inside a batch.
+   * - ``test=registers``
+     - Reset values, every register and unmapped addresses, ``MISS_CAP``
+       clamping, ``STATUS`` clearing, counter read pairs, and changes of base
+       and stride between batches and under traffic.
+   * - ``test=resets``
+     - Each reset alone and both together at their minimum lengths, from
+       random states, in mid-traffic, in each cycle of a control transfer,
+       with a read pending and with an access in the first cycle after each
+       reset.
    * - ``test=cases``
-     - The directed inputs in ``tests/cases/``, among them every
-       counterexample of the Murphi models and every case of the design
-       review.
+     - The 15 directed cases in ``tests/cases/``.
 
 The protocol between the lookup, the tracker, the memory and the consume
-stage is model-checked in Murphi before the RTL of those units is written.
-``model/murphi/ebp_protocol.m`` models the messages (outcome, allocation,
-merge, read, out-of-order return, staging write, consume read, slot free),
-and a message that a state does not expect is an error.
-``model/murphi/ebp_pipeline.m`` models the lookup and consume pipelines cycle
-by cycle with their tables, the tag bypass, the fill in the miss's slot and
-the hold and stall registers. Both are sized at the smallest size at which
-requests collide (two sets, three indices of which two share a set, two
-tracker entries, two staging slots and a short queue) and check slot and
-entry ownership, the row summed for each entry, bag order and deadlock.
-``make model`` runs them outside CI, and each run is kept under five
-minutes.
+stage, and the consume stage's stall and replay, are model-checked in
+Murphi (chapter Protocol and pipeline models). Scenarios 1 to 3 that the
+models found are driven by ``test=stalls``.
 
 Further checks of the project's own:
 
