@@ -108,7 +108,10 @@ design that relies on held outputs fails the check.
        from the output holding registers, which may be raised in any cycle.
 
 The consume stage can be built with one of three stall schemes, selected by
-the constant ``SCHEME``.
+the constant ``SCHEME``. ``SCHEME_REPLAY`` is the scheme that the RTL
+implements. ``SCHEME_PLAN`` holds the rules first proposed for the design,
+and ``SCHEME_STAGGERED`` is an alternative that also passes but was not
+built.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,7 @@ the constant ``SCHEME``.
    * - Scheme
      - Rules
    * - ``SCHEME_PLAN``
-     - The rules of the architecture plan (Units and pipeline). The stall is
+     - The first proposed rules. The stall is
        decided from registers in the cycle in which the head's staging read
        would be issued and acts in that cycle on every stage. Every macro
        pin register holds, so a stalled cycle repeats the access on the
@@ -129,9 +132,10 @@ the constant ``SCHEME``.
        staging port. The stall ends only in a cycle in which those rows are
        on the outputs and the accesses displaced by the stall are back on
        the pins, so the pins alternate between the two while the stall
-       lasts.
+       lasts. This is the RTL's scheme, with the replay timing described
+       under Differences from the RTL.
    * - ``SCHEME_STAGGERED``
-     - The scheme of the design specification (Stall). The decision keeps
+     - Not built. The decision keeps
        the head entry and issues no staging read, the hold register one
        cycle later keeps the data pins (a read repeats, a fill completes
        once), and the stall register two cycles later keeps the capture
@@ -319,7 +323,7 @@ The protocol passes at the sizes above, with the stale flag doing the work
 of a table generation. Without it, a miss after a table change merges with a
 read of the old table.
 
-Under the plan's stall rules, the pipeline fails in three ways. The stall
+Under the first proposed stall rules, the pipeline fails in three ways. The stall
 holds the pin registers in the cycle in which it acts, and by then the pins
 already carry the access after the one whose row is on the outputs. A held
 staging read also keeps the staging port. Each failure below is a scenario
@@ -404,7 +408,7 @@ on the data outputs.
      - fill set 0 (held)
      - none
 
-Expected: the bag sums A, A, B. Under the plan's rules the hit's row is lost
+Expected: the bag sums A, A, B. Under the first rules the hit's row is lost
 whatever access follows it. Here the fill makes it unrecoverable, and with a
 read of another set behind it the hit would sum that row instead.
 
@@ -474,41 +478,73 @@ again. The testbench can reach the same condition without a table change,
 with a second miss on A after a first error and a third lookup merging with
 it in the cycle of its error write.
 
-The free-traffic run of the plan's rules finds scenario 1 first. With the
+The free-traffic run of the first rules finds scenario 1 first. With the
 error response's clear winning, the replay and the staggered schemes pass
 both the free-traffic runs and scenarios 1 to 3. In both, a fill is never displaced from its own slot (the replay
 scheme issues it in the cycle in which the stall ends, which is still its
-slot), so the plan's fill-conflict stall is never needed.
+slot), so the fill-conflict stall cause of the first rules is never
+needed, and the RTL has none.
 
 Decisions
 ---------
 
-The models fix the following rules, which the specification and the RTL
-must keep.
+The models checked the following rules, which the RTL keeps.
 
-- A tracker entry lives until its row's staging write is issued. A miss may
-  merge with it until then, including while the row waits in the AXI4 input
-  register, and never after. The present bit, the freeing of the entry and
-  the valid-bit clear of an error response all happen at that write.
-- A merge adds a reader to a slot that is still pending, so a merge never
-  meets the release of the same slot. The slot is released when the staged
-  row register captures its last reader's row.
-- An error response clears the valid bit of its row's set whatever tag the
-  set holds (at worst one extra read), and the clear wins over a miss that
-  sets the same valid bit in the same cycle (scenario 4).
+- A tracker entry takes merges until its row's staging write is issued,
+  including while the row waits in the AXI4 input register, and never
+  after. The present bit and the freeing of the entry happen at that write.
+- A merge adds a reader to a slot that still has readers, so a merge never
+  meets the release of the same slot. The slot is released when
+  the staged row register captures its last reader's row.
 - A set's mark is written by every fill, set for a row from an error
-  response and cleared otherwise, and is read in the same cycle as the
+  response and cleared otherwise, and is read in queue order with the
   data. A hit is therefore marked exactly when it reads a row from an error
   response, and hits on the set's previous row are not.
-- A table change flags every live tracker entry stale rather than
-  comparing a table number, which stays correct for any number of changes.
-  It waits until no lookup is between tag read and compare.
+- A table change clears the mergeable flag of every tracker entry rather
+  than comparing a table number, which stays correct for any number of
+  changes.
 - ``MISS_CAP`` lowered below the reads outstanding issues no read until
   fewer are outstanding.
-- Under the replay scheme both the data and the staging pins replay in the
-  same cycles. If each macro alternated on its own, a return taking the
-  staging port would put the two out of step, and the stall could end in
-  neither.
+- While stalled no fill is written, and a returning row takes the staging
+  port. The data and the staging pins replay in the same cycles. If each
+  macro alternated on its own, a return taking the staging port would put
+  the two out of step, and the stall could end in neither.
+
+Differences from the RTL
+------------------------
+
+Where the models and the RTL made different choices, the RTL follows the
+Interface chapter, and the model's choice is a simplification of the model,
+not a rule of the design.
+
+- Error clear. The models clear the valid bit of the row's set at the
+  staging write, whatever tag the set holds, and the clear wins over a miss
+  that sets the same bit in the same cycle (``CLEAR_WINS``, scenario 4). The
+  RTL sends the error's index through the lookup pipeline as a tag compare,
+  in one issue slot, and clears the valid bit only if the set's tag still
+  names that row under the same table. A clear is dropped when the table has
+  changed since the read. Because the clear passes the same result stage as
+  the lookups, a set and a clear of one valid bit never fall in one cycle,
+  and a lookup merged before the clear is followed by it.
+- Merge window. In the protocol model a lookup is one step, so it merges
+  either before or after the staging write. In the RTL a miss merges only
+  while the read is outstanding, counted up to the staging write, but the
+  merge is probed in the compare stage one cycle before the result stage. A
+  lookup probed in the cycle of the staging write therefore still merges,
+  and adds a reader to a slot that has just become present. Its row is
+  already staged, and the release of that slot needs at least three more
+  cycles, so the count cannot meet a release.
+- Stall and replay timing. Under ``SCHEME_REPLAY`` the model issues the
+  displaced reads again throughout the stall, alternating with idle pins.
+  The RTL stops with a bubble, keeps the cache and staging pins idle while
+  the stall lasts, and after the cause clears takes two replay cycles: the
+  first repeats the read of the row on the cache outputs and the staging
+  read of the miss in the issue stage, and the second issues that miss's
+  fill or hit read. The RTL's cycle-exact sequence is checked by
+  ``test=stalls``, not by the model.
+- Table change. The model waits until no lookup is between tag read and
+  compare. The RTL waits until the whole lookup pipeline has drained, about
+  five cycles.
 
 What the models leave out
 -------------------------
