@@ -5,7 +5,12 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show, R1 to R8 below.
 A second review of the plan added cases 1 to 4. Each fix is now part of the
-specification. A test that has not run yet is marked as planned.
+specification. The status column gives what has run. The testbench runs
+``test=workload``, ``test=random`` (seeds 1 and 2), ``test=extremes``,
+``test=stalls``, ``test=registers`` and ``test=cases`` passed on the RTL.
+``test=errors`` and ``test=resets`` fail (tb/pending), so the rows that rest
+on them alone are not counted as passed. The Murphi results are given in the
+chapter Protocol and pipeline models.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +32,10 @@ specification. A test that has not run yet is marked as planned.
      - The project models all four macro types with a plain write and outputs
        that hold, and the RTL captures a macro output only in the cycle after
        its read.
-     - ``test=cases`` (evict set 0 and hit it again), ``test=random`` (set
-       conflicts), the four-state Icarus run
-     - planned
+     - ``test=cases`` (evict set 0 and hit it again), ``test=stalls``
+       (eviction and return in set 0), ``test=random`` (set conflicts), the
+       four-state Icarus run
+     - testbench passed, four-state run planned
    * - R2
      - A staging row is read one cycle ahead of its slot. If the stall rises
        for that slot, the capture is held, a returning row is written into
@@ -44,9 +50,10 @@ specification. A test that has not run yet is marked as planned.
        in the cycle after its read. The missing-row stall is decided at the
        head, before its staging read is issued, and a slot is freed when its
        last reader's row is captured.
-     - ``model/murphi/ebp_pipeline.m``, ``test=stalls`` (stall starting in
-       each cycle after a read)
-     - planned
+     - ``model/murphi/ebp_pipeline.m`` (runs ``pipeline-replay`` and
+       ``scenario1-replay`` to ``scenario3-replay``), ``test=stalls`` (stall
+       starting in each cycle after a read)
+     - passed
    * - R3
      - With the holding registers full and the stall reaching every output
        register, the beat counter freezes with TVALID high and the sink takes
@@ -58,9 +65,10 @@ specification. A test that has not run yet is marked as planned.
        registers' load enable only. The beat counter and TVALID advance on
        TREADY alone, and the AXI4 input register, staging write, tracker and
        queue are outside the stall.
-     - ``test=bags`` and ``test=stalls`` (one-row and two-row bags under
-       random TREADY), ``test=workload`` (no repeated beat)
-     - planned
+     - ``test=stalls`` (one-row and two-row bags under random TREADY),
+       ``test=extremes`` (one-row bags), ``test=workload`` (no repeated
+       beat)
+     - passed
    * - R4
      - Behind a two-flop reset pipeline, ARVALID and ``m_out_tvalid`` can be
        high at the first two edges with ``rst_n`` low while the subordinate
@@ -75,7 +83,7 @@ specification. A test that has not run yet is marked as planned.
        length (Interface, Clocks and resets).
      - ``test=resets`` (read pending, AXI4-Lite write at the reset's first
        edge, access in the first cycle after each reset)
-     - planned
+     - failing, see tb/pending
    * - R5
      - After a core reset alone the stream sources are not reset, so offset
        128 closes the first bag after 128 rows and every later batch stays out
@@ -84,9 +92,10 @@ specification. A test that has not run yet is marked as planned.
      - The stream sources and the output sink are reset with ``rst_n``. When
        the two TLASTs do not fall together, the unpacker drops the longer
        stream up to its TLAST and counts the event.
-     - ``test=errors`` (mismatched TLASTs both ways), ``test=resets``
-       (core reset in mid-batch)
-     - planned
+     - ``test=cases`` (cases 05 and 06, mismatched TLASTs both ways),
+       ``test=random`` (mismatched batches), ``test=errors`` and
+       ``test=resets`` (core reset in mid-batch)
+     - mismatches passed, core reset in mid-batch failing, see tb/pending
    * - R6
      - Row 7 of table 1 is cached, software writes a new base, and the next
        bag [7] hits and sums table 1's row. A half-written 40-bit base and
@@ -96,8 +105,9 @@ specification. A test that has not run yet is marked as planned.
        clears the valid flip-flops. Tracker entries keep the address computed
        at lookup and are flagged stale, so no miss merges across the change.
        The base takes effect when ``BASE_HI`` is written.
-     - ``test=regs`` (changes between batches and under traffic)
-     - planned
+     - ``test=registers`` (changes between batches and under traffic),
+       ``test=random`` (a new base and stride in every phase)
+     - passed
    * - R7
      - A row returned with SLVERR is summed and filled into the cache, and
        every later hit on it sums the bad row with nothing reported.
@@ -107,8 +117,11 @@ specification. A test that has not run yet is marked as planned.
        follows the error row in the data macros, so queued hits that read it
        are marked, and the set's valid bit is cleared so that later lookups
        fetch the row again.
-     - ``test=errors`` (error response on a row that is then hit)
-     - planned
+     - ``test=cases`` (case 11, error responses with later hits),
+       ``test=random`` (error responses), ``test=errors`` (error response on
+       a row that is then hit)
+     - ``test=cases`` and ``test=random`` passed, ``test=errors`` failing,
+       see tb/pending
    * - R8
      - With the holding registers in the east strip, 1,536 sum wires must
        pass cache macro D3, which blocks M1 to M4 and leaves about 984
@@ -117,9 +130,9 @@ specification. A test that has not run yet is marked as planned.
      - The holding registers and beat selects sit in the lane channels, so
        each channel sends 512 wires east, and the pass-through band is at
        least 28.1 um tall to carry the west channel's wires beside the bus.
-     - global-route congestion map of the band and the lane channels in the
-       first routed run
-     - planned
+     - global route estimate of run 01 on the placed design: 0 overflow,
+       23% of the tracks used (M2 34%, M3 43%, M6 10%)
+     - met at placement, routed run planned
    * - 1
      - Misses P, N and X are at the head of the queue, P and X staged and N
        still outstanding. P's staging read is issued, the stall rises for N,
@@ -131,10 +144,10 @@ specification. A test that has not run yet is marked as planned.
        row takes the staging port in every stalled cycle. The staging read
        that the stall cut off is issued again in the first replay cycle, and
        the stall ends only when its row is back on the staging outputs.
-     - ``test=stalls`` (P, N, X with N returned last),
+     - ``test=stalls`` (P, N, X with N returned 1 to 48 cycles late),
        ``model/murphi/ebp_protocol.m`` and ``model/murphi/ebp_pipeline.m``
-       (deadlock)
-     - planned
+       (deadlock, run ``scenario1-replay``)
+     - passed
    * - 2
      - Hit A and then miss B fall in set 5. A's read is on the data macros'
        pins in one cycle and B's fill in the next. A stall that rises while
@@ -146,10 +159,10 @@ specification. A test that has not run yet is marked as planned.
      - No fill is written while the stall is high. The first replay cycle
        repeats A's read and the second issues B's fill, so A's row is
        captured before set 5 is overwritten.
-     - ``test=cases`` (hit and fill in one set with output back-pressure
-       timed to each cycle around A's read),
-       ``model/murphi/ebp_pipeline.m``
-     - planned
+     - ``test=stalls`` (hit and fill in one set with output back-pressure
+       timed to each of 64 cycles), ``model/murphi/ebp_pipeline.m`` (run
+       ``scenario2-replay``)
+     - passed
    * - 3
      - ``clk`` and ``ctl_clk`` arrive on separate pins from separate chip
        branches, one through a divider, and the SDC assumes their edges
@@ -161,9 +174,10 @@ specification. A test that has not run yet is marked as planned.
        ``clk`` and ``ctl_clk`` pins, and the SDC adds it to the setup and
        hold uncertainty of every path between the two clocks, in both
        directions (48 ps setup, 28 ps hold).
-     - timing sign-off in ``func`` at SS and FF with
-       ``flow/sdc/ebp_func.sdc``
-     - planned
+     - ``flow/sdc/ebp_func.sdc`` carries the 20 ps (48 ps setup and 28 ps
+       hold between ``clk`` and ``ctl_clk``), timing sign-off in ``func`` at
+       SS and FF
+     - in the SDC, sign-off planned
    * - 4
      - A batch of one empty bag sends offset 0 with TLAST and, naturally, no
        index beat. An unpacker that pairs one TLAST of each stream per batch
@@ -175,9 +189,10 @@ specification. A test that has not run yet is marked as planned.
        batch carries exactly one index beat with TLAST, a batch without
        indices sends one beat with TKEEP bits 0 and 4 low and TLAST high,
        and a batch that ends in empty bags is well formed.
-     - ``test=bags`` (a batch of empty bags only followed by a normal batch),
-       ``test=cases``
-     - planned
+     - ``test=cases`` (cases 02 and 07, batches of empty bags only, each
+       followed by a normal batch), ``test=errors`` (the same at the start
+       of the run)
+     - ``test=cases`` passed, ``test=errors`` failing, see tb/pending
 
 The first review also worked through the following and found them sound:
 tag and data ordering (eviction in one set, A-B-A merging, duplicates in one
