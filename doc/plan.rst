@@ -308,7 +308,8 @@ and holding registers of every lane, and the pipeline registers of the
 consume stage, in the same cycle. This is a single-cycle path from one
 register with no multicycle or false-path exception. The AXI4 input
 register, the staging write, the tracker, the lookup, the queue and the
-output beat logic are outside the stall.
+output beat logic are outside the stall, except that no slot is released
+while the stall is high.
 
 Accumulator array
 ~~~~~~~~~~~~~~~~~
