@@ -1,4 +1,4 @@
-ifndef EBP_SLOW_LIBS
+ifeq ($(filter flow/flow.mk,$(MAKEFILE_LIST)),)
 include flow/flow.mk
 endif
 
@@ -66,12 +66,16 @@ checks_filter = grep -E -v "^\[(INFO|WARNING)"
 check-stall: $(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner))
 
 $(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner)): check-stall-%: checks-database
-	set -o pipefail; EBP_DB=$(EBP_DB) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_SDC=$(EBP_SDC) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
 		$(CHECKS_OPENROAD) checks/stall.tcl | tee $(CHECKS_OUT)/stall_$*.log | $(checks_filter)
 
-# insertion delay, skew and clock slew at both corners, after the tree
+# insertion delay, skew and clock slew at both corners, after the tree; the
+# control clock's mean insertion delay may differ from the core clock's by the
+# plan's margin
+EBP_CLOCK_MATCH = 30
+
 check-clocks: $(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner))
 
 $(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner)): check-clocks-%: checks-database
-	set -o pipefail; EBP_DB=$(EBP_DB) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
-		$(CHECKS_OPENROAD) checks/clocks.tcl | tee $(CHECKS_OUT)/clocks_$*.log | $(checks_filter)
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_SDC=$(EBP_SDC) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+		EBP_CLOCK_MATCH=$(EBP_CLOCK_MATCH) $(CHECKS_OPENROAD) checks/clocks.tcl | tee $(CHECKS_OUT)/clocks_$*.log | $(checks_filter)
