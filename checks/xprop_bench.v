@@ -124,7 +124,7 @@ integer unknown = 0;
 task known(input [8*16-1:0] name, input [31:0] value);
     if (^value === 1'bx) begin
         if (unknown < 20)
-            $display("%0d ns: %0s is %b", $time, name, value);
+            $display("%0d ns: %0s unknown", $time, name);
         unknown = unknown + 1;
     end
 endtask
