@@ -1,4 +1,5 @@
-# one corner a session, since the macros have one view for both
+# one corner a session, because the macros' single view cannot be loaded
+# for two corners in one session
 set corner $::env(EBP_CORNER)
 foreach lib [concat $::env(EBP_[string map {ss SLOW ff FAST} $corner]_LIBS) $::env(EBP_MACRO_LIBS)] {
     read_liberty $lib

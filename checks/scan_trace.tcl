@@ -48,7 +48,12 @@ proc stops {net} {
 # walk each chain from its input port to its output port
 set failures 0
 set report [open $::env(EBP_CHAINS) w]
-for {set chain 0} {$chain < 16} {incr chain} {
+set chains [llength [lsearch -all -glob [lmap port [$block getBTerms] {$port getName}] {scan_in\[*\]}]]
+if {!$chains} {
+    puts "FAIL the netlist has no scan_in port"
+    exit 1
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set inversions 0
