@@ -39,6 +39,17 @@ proc slacks {} {
     }
     return $found
 }
+proc same_slacks {before after} {
+    if {[dict size $before] != [dict size $after]} {
+        return 0
+    }
+    dict for {key slack} $before {
+        if {![dict exists $after $key] || abs([dict get $after $key] - $slack) > 1e-15} {
+            return 0
+        }
+    }
+    return 1
+}
 
 # exceptions: each one applied in turn, and any that changes a path of the
 # stall register or the accumulators is reported
@@ -48,7 +59,7 @@ if {[llength $exceptions]} {
     foreach exception $exceptions {
         apply_exception $exception
         set after [slacks]
-        if {$after ne $before} {
+        if {![same_slacks $before $after]} {
             puts "FAIL exception touches the stall register or the accumulators: [describe_exception $exception]"
             incr failures
         } else {
