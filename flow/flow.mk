@@ -17,7 +17,7 @@ EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(EBP_SYNTH_DONT_USE)"
 EBP_ORFS_RESULTS = $(EBP_BUILD)/orfs/results/asap7/ebp/base
 
-.PHONY: synth floorplan place check-floorplan picture
+.PHONY: synth floorplan place check-floorplan picture cts route final eco views signoff-flow
 
 synth: $(EBP_BUILD)/1_synth.v
 
@@ -128,3 +128,77 @@ picture: $(EBP_BUILD)/placed.png
 
 $(EBP_BUILD)/placed.png: $(EBP_BUILD)/3_place.odb flow/scripts/picture.tcl
 	EBP_IN=$< EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/picture.tcl
+
+# clock trees, then the control tree's delay and timing repair at both corners
+cts: $(EBP_BUILD)/4_cts.odb
+
+$(EBP_BUILD)/4_1_clock_tree.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/4_1_clock_tree.odb: $(EBP_BUILD)/3_place.odb flow/scripts/cts.tcl
+	$(call ebp_stage,cts,$<)
+
+$(EBP_BUILD)/4_cts.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/4_cts.odb: $(EBP_BUILD)/4_1_clock_tree.odb flow/scripts/cts_repair.tcl
+	$(call ebp_stage,cts_repair,$<)
+
+# routing on M2 to M7; the global route is judged before the detailed one
+route: $(EBP_BUILD)/5_route.odb
+
+$(EBP_BUILD)/5_1_grt.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/5_1_grt.odb: $(EBP_BUILD)/4_cts.odb flow/scripts/global_route.tcl
+	$(call ebp_stage,global_route,$<)
+
+$(EBP_BUILD)/5_route.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/5_route.odb: $(EBP_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+	$(call ebp_stage,detail_route,$<)
+
+# fill, the final database with its DEF, netlist and SDC, and the GDS, streamed
+# from the DEF's folder because the KLayout technology finds its LEFs from there
+final: $(EBP_BUILD)/6_final.gds
+
+$(EBP_BUILD)/6_final.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/6_final.odb: $(EBP_BUILD)/5_route.odb flow/scripts/final.tcl
+	$(call ebp_stage,final,$<)
+
+$(EBP_BUILD)/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(EBP_TECH_LEF) $(EBP_LEFS) --reference-dir $(EBP_BUILD) --use-relative-paths
+
+# the fakeram and fakeregfile macros have no layout and stay black boxes
+$(EBP_BUILD)/6_final.gds: $(EBP_BUILD)/6_final.odb $(EBP_BUILD)/klayout.lyt
+	cd $(EBP_BUILD) && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ebp \
+		-rd in_def=6_final.def \
+		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
+
+# routed-database repair, run only when the routed timing calls for it
+eco: $(EBP_BUILD)/6_eco.odb
+
+$(EBP_BUILD)/6_eco.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/6_eco.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl
+	$(call ebp_stage,eco,$<)
+
+# hand-off views: abstract, netlist, parasitics, the SDC of each mode, and a
+# timing model for each corner, written in a session with that corner alone
+EBP_VIEWS = $(EBP_BUILD)/views
+
+views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
+
+$(EBP_VIEWS)/ebp_slow.lib: export EBP_CORNERS = slow
+$(EBP_VIEWS)/ebp_slow.lib: $(EBP_BUILD)/6_final.odb flow/scripts/views.tcl
+	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
+	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
+		| tee $(EBP_BUILD)/logs/views_slow.log
+
+$(EBP_VIEWS)/ebp_fast.lib: export EBP_CORNERS = fast
+$(EBP_VIEWS)/ebp_fast.lib: $(EBP_BUILD)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
+	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
+		| tee $(EBP_BUILD)/logs/views_fast.log
+
+$(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
+	mkdir -p $(EBP_VIEWS)
+	cp $< $@
+
+# the whole flow from synthesis to GDS and views, then the sign-off run
+signoff-flow: $(EBP_BUILD)/6_final.gds views
+	signoff run signoff/ebp.toml --out build/signoff-full -j $(EBP_THREADS)

@@ -23,6 +23,10 @@ if {[file extension $::env(EBP_IN)] eq ".odb"} {
 source $::env(EBP_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+
+# the tree's wires run on M5 and up, whose resistance is a third of the
+# platform's default estimate
+set_wire_rc -clock -layer M5
 set_dont_use $::env(EBP_DONT_USE)
 
 # signals on M1 to M7 (the router starts from M2), clocks from M4; M8 and M9
@@ -65,26 +69,48 @@ proc require_supplies {} {
     }
 }
 
-# the legalizer and its check take a partial blockage for a hard one, so
-# partial blockages are lifted while rows are legalized and put back afterwards
-proc legalize {} {
-    set block [ord::get_db_block]
+# the legalizer and the tree builder take a partial blockage for a hard one,
+# so partial blockages are lifted while they run and put back afterwards
+proc lift_blockages {} {
     set lifted {}
-    foreach blockage [$block getBlockages] {
+    foreach blockage [[ord::get_db_block] getBlockages] {
         if {![$blockage isSoft] && [$blockage getMaxDensity] < 100} {
             set box [$blockage getBBox]
             lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$blockage getMaxDensity]
             odb::dbBlockage_destroy $blockage
         }
     }
-    detailed_placement
-    optimize_mirroring
-    check_placement -verbose
+    return $lifted
+}
+
+proc restore_blockages {lifted} {
     foreach {box density} $lifted {
         create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -max_density $density
     }
 }
 
+proc legalize {} {
+    set lifted [lift_blockages]
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    restore_blockages $lifted
+}
+
 proc write_stage {} {
     write_db $::env(EBP_OUT)
+}
+
+# worst setup and hold slack at each corner, and the total of each
+proc report_corners {} {
+    foreach corner $::env(EBP_CORNERS) {
+        foreach {side check} {max setup min hold} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+            if {$path eq ""} continue
+            puts [format "%s %s: worst slack %.1f ps at %s" $check $corner \
+                [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+        }
+    }
+    report_tns -max
+    report_tns -min
 }

@@ -24,8 +24,11 @@ set memories [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_1
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads; the timing views are written without the drivers,
+# because write_timing_model would count the driver into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # scan shift is off in functional mode
