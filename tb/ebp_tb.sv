@@ -250,8 +250,8 @@ module ebp_tb;
       fail("pass-through output is not its input of two cycles before");
     passed[1] = passed[0];
     passed[0] = {pt_in_valid, pt_in_data};
-    pt_in_valid <= $urandom;
-    pt_in_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    pt_in_valid <= #DRIVE_DELAY $urandom;
+    pt_in_data <= #DRIVE_DELAY {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   end
 
   // handshake outputs during a core reset and for two edges after it
@@ -280,54 +280,54 @@ module ebp_tb;
   task automatic power_on_reset();
     repeat (4)
       @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #DRIVE_DELAY 1;
     @(posedge clk);
-    ctl_rst_n <= 1;
+    ctl_rst_n <= #DRIVE_DELAY 1;
   endtask
 
   // returns at the last edge that samples rst_n low
   task automatic core_reset(int edges);
     @(posedge clk);
-    rst_n <= 0;
+    rst_n <= #DRIVE_DELAY 0;
     repeat (edges)
       @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #DRIVE_DELAY 1;
   endtask
 
   task automatic control_reset(int edges);
     @(posedge ctl_clk);
-    ctl_rst_n <= 0;
+    ctl_rst_n <= #DRIVE_DELAY 0;
     repeat (edges)
       @(posedge ctl_clk);
-    ctl_rst_n <= 1;
+    ctl_rst_n <= #DRIVE_DELAY 1;
   endtask
 
   task automatic both_resets();
     @(posedge ctl_clk);
-    rst_n <= 0;
-    ctl_rst_n <= 0;
+    rst_n <= #DRIVE_DELAY 0;
+    ctl_rst_n <= #DRIVE_DELAY 0;
     repeat (2)
       @(posedge ctl_clk);
-    rst_n <= 1;
+    rst_n <= #DRIVE_DELAY 1;
     @(posedge ctl_clk);
-    ctl_rst_n <= 1;
+    ctl_rst_n <= #DRIVE_DELAY 1;
   endtask
 
   // random values on every input for a while, then both resets at their minimum length
   task automatic random_start(int cycles);
     @(posedge ctl_clk);
-    scramble = 1;
+    scramble <= #DRIVE_DELAY 1;
     repeat (cycles)
       @(posedge clk);
     @(posedge ctl_clk);
-    rst_n <= 0;
-    ctl_rst_n <= 0;
-    scramble <= 0;
+    rst_n <= #DRIVE_DELAY 0;
+    ctl_rst_n <= #DRIVE_DELAY 0;
+    scramble <= #DRIVE_DELAY 0;
     repeat (2)
       @(posedge ctl_clk);
-    rst_n <= 1;
+    rst_n <= #DRIVE_DELAY 1;
     @(posedge ctl_clk);
-    ctl_rst_n <= 1;
+    ctl_rst_n <= #DRIVE_DELAY 1;
   endtask
 
   // registers
@@ -1098,7 +1098,7 @@ module ebp_tb;
       edge_seen = lite.core_reset_cycle;
       if (!write_done || !read_done)
         fail($sformatf("%s: response lost (write %0d, read %0d)", where, write_done, read_done));
-      if (handshakes < edge_seen && stride_after !== 1)
+      if (handshakes <= edge_seen && stride_after !== 1)
         fail($sformatf("%s: STRIDE %h, the write came before the reset", where, stride_after));
       if (handshakes > edge_seen && stride_after !== {16'd0, value})
         fail($sformatf("%s: STRIDE %h, the write came after the reset", where, stride_after));

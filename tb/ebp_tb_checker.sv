@@ -250,12 +250,12 @@ module ebp_tb_checker (
   // sink
   always @(posedge clk) begin
     if (scramble) begin
-      m_out_tready <= $urandom;
+      m_out_tready <= #DRIVE_DELAY $urandom;
       last_pending = 0;
       in_reset = 0;
     end
     else if (!rst_n) begin
-      m_out_tready <= 0;
+      m_out_tready <= #DRIVE_DELAY 0;
       last_pending = 0;
       if (!in_reset)
         clear_model();
@@ -295,7 +295,7 @@ module ebp_tb_checker (
       last_data = m_out_tdata;
       last_flags[0] = m_out_tlast;
       last_flags[1] = m_out_tuser;
-      m_out_tready <= cycle + 1 >= hold_until && chance(ready_percent);
+      m_out_tready <= #DRIVE_DELAY cycle + 1 >= hold_until && chance(ready_percent);
     end
   end
 

@@ -121,14 +121,14 @@ module ebp_tb_lite (
 
   always @(posedge ctl_clk) begin
     if (scramble) begin
-      s_ctl_awvalid <= $urandom;
-      s_ctl_awaddr <= $urandom;
-      s_ctl_wvalid <= $urandom;
-      s_ctl_wdata <= $urandom;
-      s_ctl_bready <= $urandom;
-      s_ctl_arvalid <= $urandom;
-      s_ctl_araddr <= $urandom;
-      s_ctl_rready <= $urandom;
+      s_ctl_awvalid <= #DRIVE_DELAY $urandom;
+      s_ctl_awaddr <= #DRIVE_DELAY $urandom;
+      s_ctl_wvalid <= #DRIVE_DELAY $urandom;
+      s_ctl_wdata <= #DRIVE_DELAY $urandom;
+      s_ctl_bready <= #DRIVE_DELAY $urandom;
+      s_ctl_arvalid <= #DRIVE_DELAY $urandom;
+      s_ctl_araddr <= #DRIVE_DELAY $urandom;
+      s_ctl_rready <= #DRIVE_DELAY $urandom;
       control_reset_seen = 0;
       core_reset_seen = 0;
       control_release = 0;
@@ -160,11 +160,11 @@ module ebp_tb_lite (
       control_reset_seen = !ctl_rst_n;
 
       if (!ctl_rst_n) begin
-        s_ctl_awvalid <= 0;
-        s_ctl_wvalid <= 0;
-        s_ctl_bready <= 0;
-        s_ctl_arvalid <= 0;
-        s_ctl_rready <= 0;
+        s_ctl_awvalid <= #DRIVE_DELAY 0;
+        s_ctl_wvalid <= #DRIVE_DELAY 0;
+        s_ctl_bready <= #DRIVE_DELAY 0;
+        s_ctl_arvalid <= #DRIVE_DELAY 0;
+        s_ctl_rready <= #DRIVE_DELAY 0;
         response_pending = 0;
         read_pending = 0;
         // a transfer asked for during the reset starts in the first cycle after it
@@ -206,29 +206,29 @@ module ebp_tb_lite (
           if (address_wait > 0)
             address_wait--;
           else begin
-            s_ctl_awvalid <= 1;
-            s_ctl_awaddr <= write_address;
+            s_ctl_awvalid <= #DRIVE_DELAY 1;
+            s_ctl_awaddr <= #DRIVE_DELAY write_address;
           end
           write_started = 1;
         end
         else begin
-          s_ctl_awvalid <= 0;
-          s_ctl_awaddr <= $urandom;
+          s_ctl_awvalid <= #DRIVE_DELAY 0;
+          s_ctl_awaddr <= #DRIVE_DELAY $urandom;
         end
         if (write_busy && !data_done && !(s_ctl_wvalid && s_ctl_wready)) begin
           if (data_wait > 0)
             data_wait--;
           else begin
-            s_ctl_wvalid <= 1;
-            s_ctl_wdata <= write_data;
+            s_ctl_wvalid <= #DRIVE_DELAY 1;
+            s_ctl_wdata <= #DRIVE_DELAY write_data;
           end
           write_started = 1;
         end
         else begin
-          s_ctl_wvalid <= 0;
-          s_ctl_wdata <= $urandom;
+          s_ctl_wvalid <= #DRIVE_DELAY 0;
+          s_ctl_wdata <= #DRIVE_DELAY $urandom;
         end
-        s_ctl_bready <= chance(ready_percent);
+        s_ctl_bready <= #DRIVE_DELAY chance(ready_percent);
 
         // read data
         if (read_pending && (!s_ctl_rvalid || {s_ctl_rresp, s_ctl_rdata} !== last_read))
@@ -256,16 +256,16 @@ module ebp_tb_lite (
           if (read_wait > 0)
             read_wait--;
           else begin
-            s_ctl_arvalid <= 1;
-            s_ctl_araddr <= read_address;
+            s_ctl_arvalid <= #DRIVE_DELAY 1;
+            s_ctl_araddr <= #DRIVE_DELAY read_address;
           end
           read_started = 1;
         end
         else begin
-          s_ctl_arvalid <= 0;
-          s_ctl_araddr <= $urandom;
+          s_ctl_arvalid <= #DRIVE_DELAY 0;
+          s_ctl_araddr <= #DRIVE_DELAY $urandom;
         end
-        s_ctl_rready <= chance(ready_percent);
+        s_ctl_rready <= #DRIVE_DELAY chance(ready_percent);
       end
     end
   end

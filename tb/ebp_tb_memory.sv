@@ -90,16 +90,16 @@ module ebp_tb_memory (
   always @(posedge clk) begin
     int next;
     if (scramble) begin
-      m_axi_arready <= $urandom;
-      m_axi_rvalid <= $urandom;
-      m_axi_rdata <= {16{$urandom}};
-      m_axi_rid <= $urandom;
-      m_axi_rresp <= $urandom;
+      m_axi_arready <= #DRIVE_DELAY $urandom;
+      m_axi_rvalid <= #DRIVE_DELAY $urandom;
+      m_axi_rdata <= #DRIVE_DELAY {16{$urandom}};
+      m_axi_rid <= #DRIVE_DELAY $urandom;
+      m_axi_rresp <= #DRIVE_DELAY $urandom;
       clear();
     end
     else if (!rst_n) begin
-      m_axi_arready <= 0;
-      m_axi_rvalid <= 0;
+      m_axi_arready <= #DRIVE_DELAY 0;
+      m_axi_rvalid <= #DRIVE_DELAY 0;
       clear();
     end
     else begin
@@ -131,22 +131,22 @@ module ebp_tb_memory (
       end
       address_pending = m_axi_arvalid && !m_axi_arready;
       pending_address = {m_axi_arid, m_axi_araddr};
-      m_axi_arready <= chance(arready_percent);
+      m_axi_arready <= #DRIVE_DELAY chance(arready_percent);
 
       // next response
       if (!m_axi_rvalid || m_axi_rready) begin
         next = chance(rvalid_percent) ? pick_read() : -1;
         if (next >= 0) begin
-          m_axi_rvalid <= 1;
-          m_axi_rid <= reads[next].id;
-          m_axi_rdata <= row_data(reads[next].address);
-          m_axi_rresp <= {1'(error_rows.exists(reads[next].address)), chance(20)};
+          m_axi_rvalid <= #DRIVE_DELAY 1;
+          m_axi_rid <= #DRIVE_DELAY reads[next].id;
+          m_axi_rdata <= #DRIVE_DELAY row_data(reads[next].address);
+          m_axi_rresp <= #DRIVE_DELAY {1'(error_rows.exists(reads[next].address)), chance(20)};
           reads.delete(next);
         end
         else begin
-          m_axi_rvalid <= 0;
-          m_axi_rid <= $urandom;
-          m_axi_rresp <= $urandom;
+          m_axi_rvalid <= #DRIVE_DELAY 0;
+          m_axi_rid <= #DRIVE_DELAY $urandom;
+          m_axi_rresp <= #DRIVE_DELAY $urandom;
         end
       end
     end

@@ -15,6 +15,10 @@ package ebp_tb_pkg;
     int unsigned first_high;
   } table_t;
 
+  // Every input of the unit changes this long after the clock edge, so the unit and every process of the
+  // bench sample the new value at the next edge and never in the step of the edge itself.
+  localparam realtime DRIVE_DELAY = 0.05;
+
   // shared state of the bench
   longint unsigned cycle;
   int errors;

@@ -52,13 +52,13 @@ module ebp_tb_sources (
 
   always @(posedge clk) begin
     if (scramble) begin
-      s_off_tvalid <= $urandom;
-      s_off_tdata <= $urandom % 64;
-      s_off_tlast <= $urandom;
-      s_idx_tvalid <= $urandom;
-      s_idx_tdata <= {$urandom, $urandom};
-      s_idx_tkeep <= $urandom;
-      s_idx_tlast <= $urandom;
+      s_off_tvalid <= #DRIVE_DELAY $urandom;
+      s_off_tdata <= #DRIVE_DELAY $urandom % 64;
+      s_off_tlast <= #DRIVE_DELAY $urandom;
+      s_idx_tvalid <= #DRIVE_DELAY $urandom;
+      s_idx_tdata <= #DRIVE_DELAY {$urandom, $urandom};
+      s_idx_tkeep <= #DRIVE_DELAY $urandom;
+      s_idx_tlast <= #DRIVE_DELAY $urandom;
       offset_beats.delete();
       index_beats.delete();
       in_reset = 0;
@@ -66,8 +66,8 @@ module ebp_tb_sources (
 
     // both streams restart at a batch boundary, and beats pushed during the reset wait for its end
     else if (!rst_n) begin
-      s_off_tvalid <= 0;
-      s_idx_tvalid <= 0;
+      s_off_tvalid <= #DRIVE_DELAY 0;
+      s_idx_tvalid <= #DRIVE_DELAY 0;
       if (!in_reset) begin
         offset_beats.delete();
         index_beats.delete();
@@ -86,26 +86,26 @@ module ebp_tb_sources (
 
       if (!s_off_tvalid || s_off_tready) begin
         if (offset_beats.size() > 0 && chance(valid_percent)) begin
-          {s_off_tlast, s_off_tdata} <= offset_beats.pop_front();
-          s_off_tvalid <= 1;
+          {s_off_tlast, s_off_tdata} <= #DRIVE_DELAY offset_beats.pop_front();
+          s_off_tvalid <= #DRIVE_DELAY 1;
         end
         else begin
-          s_off_tvalid <= 0;
-          s_off_tdata <= $urandom;
-          s_off_tlast <= $urandom;
+          s_off_tvalid <= #DRIVE_DELAY 0;
+          s_off_tdata <= #DRIVE_DELAY $urandom;
+          s_off_tlast <= #DRIVE_DELAY $urandom;
         end
       end
 
       if (!s_idx_tvalid || s_idx_tready) begin
         if (index_beats.size() > 0 && chance(valid_percent)) begin
-          {s_idx_tlast, s_idx_tkeep, s_idx_tdata} <= index_beats.pop_front();
-          s_idx_tvalid <= 1;
+          {s_idx_tlast, s_idx_tkeep, s_idx_tdata} <= #DRIVE_DELAY index_beats.pop_front();
+          s_idx_tvalid <= #DRIVE_DELAY 1;
         end
         else begin
-          s_idx_tvalid <= 0;
-          s_idx_tdata <= {$urandom, $urandom};
-          s_idx_tkeep <= $urandom;
-          s_idx_tlast <= $urandom;
+          s_idx_tvalid <= #DRIVE_DELAY 0;
+          s_idx_tdata <= #DRIVE_DELAY {$urandom, $urandom};
+          s_idx_tkeep <= #DRIVE_DELAY $urandom;
+          s_idx_tlast <= #DRIVE_DELAY $urandom;
         end
       end
     end
