@@ -137,7 +137,9 @@ always @(negedge clk) begin
         known("m_out_tlast", m_out_tlast);
         known("m_out_tuser", m_out_tuser);
         known("m_axi_arvalid", m_axi_arvalid);
-        known("m_axi_arid", m_axi_arid);
+        // the read id is payload of the address channel, so it counts only with arvalid
+        if (m_axi_arvalid === 1'b1)
+            known("m_axi_arid", m_axi_arid);
         known("m_axi_rready", m_axi_rready);
         known("s_ctl_awready", s_ctl_awready);
         known("s_ctl_wready", s_ctl_wready);
