@@ -143,7 +143,10 @@ $(EBP_BUILD)/4_cts.odb: $(EBP_BUILD)/4_1_clock_tree.odb flow/scripts/cts_repair.
 # routing on M2 to M7; the global route is judged before the detailed one
 route: $(EBP_BUILD)/5_route.odb
 
+# the router's usage map is filled only with the GUI running, so this stage
+# runs it off screen
 $(EBP_BUILD)/5_1_grt.odb: export EBP_CORNERS = slow fast
+$(EBP_BUILD)/5_1_grt.odb: EBP_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(EBP_THREADS) -exit
 $(EBP_BUILD)/5_1_grt.odb: $(EBP_BUILD)/4_cts.odb flow/scripts/global_route.tcl
 	$(call ebp_stage,global_route,$<)
 
