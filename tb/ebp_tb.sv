@@ -803,6 +803,53 @@ module ebp_tb;
     end
     wait_idle(20000, "short bags");
     check_counters("short bags");
+
+    // every staging slot shared by a merge while all slots are taken
+    for (int position = 0; position < 64; position++)
+      shared_slot(position);
+  endtask
+
+  // After a core reset the staging slots are handed out in order, so the row R takes slot number position.
+  // The first row is late and holds back the consume stage until every slot is taken and lookups wait.
+  // E evicts R from its set and R misses again, merging into the read still outstanding. The empty bags
+  // between the two readers of R leave time for the slot to be reused, which must wait for the second.
+  task automatic shared_slot(int position);
+    logic [31:0] indices [$];
+    int unsigned sizes [$];
+    logic [31:0] shared;
+    table_t current;
+
+    wait_idle(4000, "before a shared slot");
+    core_reset(4);
+    @(posedge clk);
+    memory.latency_low = 4;
+    memory.latency_high = 8;
+    set_pressure(100, 100, 100, 100);
+    current = scoreboard.current_table();
+
+    for (int i = 0; i < position; i++)
+      indices.push_back({24'(32'h2000 + position * 160 + i), 8'(i)});
+    for (int i = 0; i < position; i += 4)
+      sizes.push_back(position - i < 4 ? position - i : 4);
+    shared = {24'(32'h1000 + position), 8'hc3};
+    indices.push_back(shared);
+    indices.push_back({24'(32'h1800 + position), 8'hc3});
+    indices.push_back(shared);
+    sizes.push_back(2);
+    repeat (16)
+      sizes.push_back(0);
+    sizes.push_back(1);
+    for (int i = 0; i < 80; i++)
+      indices.push_back({24'(32'h2000 + position * 160 + 64 + i), 8'(i + 64)});
+    repeat (20)
+      sizes.push_back(4);
+
+    late_rows[row_address(current.base, current.stride, indices[0])] = 200;
+    late_rows[row_address(current.base, current.stride, shared)] = 250;
+    send_bags(sizes, indices, 0);
+    wait_idle(4000, $sformatf("shared slot %0d", position));
+    check_counters($sformatf("shared slot %0d", position));
+    late_rows.delete();
   endtask
 
   // framing errors, read errors and a core reset inside a batch
