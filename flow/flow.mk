@@ -178,7 +178,8 @@ $(EBP_BUILD)/6_final.gds: $(EBP_BUILD)/6_final.odb $(EBP_BUILD)/klayout.lyt
 eco: $(EBP_BUILD)/6_eco.odb
 
 $(EBP_BUILD)/6_eco.odb: export EBP_CORNERS = slow fast
-$(EBP_BUILD)/6_eco.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl
+$(EBP_BUILD)/6_eco.odb: export EBP_SPEF = $(EBP_BUILD)/views/ebp.spef
+$(EBP_BUILD)/6_eco.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl $(EBP_BUILD)/views/ebp_slow.lib
 	$(call ebp_stage,eco,$<)
 
 # hand-off views: abstract, netlist, parasitics, the SDC of each mode, and a

@@ -3,9 +3,12 @@ set ::clock_tree_built 1
 read_constraints
 set reports $::env(EBP_REPORTS)
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+# the router's later passes work on a few stubborn markers for a long time,
+# so it stops after 30 and leaves what remains to the sign-off count
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 \
     -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
 
-estimate_parasitics -global_routing
-report_corners
+# extraction drops the router's patches, so the database is written first
 write_stage
+extract_parasitics -ext_model_file $::env(EBP_PLATFORM)/rcx_patterns.rules
+report_corners

@@ -3,8 +3,9 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# timing on the extracted layout, the fast corner with scan_en free
-extract_parasitics -ext_model_file $::env(EBP_PLATFORM)/rcx_patterns.rules
+# timing on the hand-off parasitics; extracting here would drop the
+# router's patches from the database that this stage writes
+read_spef $::env(EBP_SPEF)
 report_corners
 
 # fill out, then setup and hold repair between incremental routes; cells
