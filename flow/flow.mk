@@ -17,7 +17,7 @@ EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(EBP_SYNTH_DONT_USE)"
 EBP_ORFS_RESULTS = $(EBP_BUILD)/orfs/results/asap7/ebp/base
 
-.PHONY: synth floorplan place check-floorplan picture cts route final eco views signoff-flow
+.PHONY: synth floorplan place check-floorplan picture cts route final eco views signoff-flow routed-picture
 
 synth: $(EBP_BUILD)/1_synth.v
 
@@ -206,3 +206,10 @@ $(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
 # the whole flow from synthesis to GDS and views, then the sign-off run
 signoff-flow: $(EBP_BUILD)/6_final.gds views
 	signoff run signoff/ebp.toml --out build/signoff-full -j $(EBP_THREADS)
+
+# layout picture of the routed block, signal layers only
+routed-picture: $(EBP_BUILD)/routed.png
+
+$(EBP_BUILD)/routed.png: $(EBP_BUILD)/6_final.gds flow/scripts/routed_picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(EBP_PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
+		-rd width=$(EBP_PICTURE_WIDTH) -r flow/scripts/routed_picture.py
