@@ -962,7 +962,9 @@ module ebp_tb;
 
   // register map, clamping, clearing, counters and table changes
   task automatic run_registers();
-    logic [31:0] last_low;
+    longint unsigned last_lookups;
+    longint unsigned last_misses;
+    longint unsigned last_reads;
     longint unsigned count;
     logic [31:0] indices [$];
 
@@ -1047,16 +1049,25 @@ module ebp_tb;
     make_pool(12, 4);
     for (int b = 0; b < 12; b++)
       random_batch(8, 20, 30, 20, 0);
-    last_low = 0;
+    last_lookups = 0;
+    last_misses = 0;
+    last_reads = 0;
     while (!sources.idle()) begin
       read_counter(LOOKUP_LO, count);
-      if (count < last_low || count > scoreboard.lookups())
-        fail($sformatf("lookup counter %0d under traffic, previous %0d, at most %0d", count, last_low, scoreboard.lookups()));
-      last_low = count;
+      if (count < last_lookups || count > scoreboard.lookups())
+        fail($sformatf("lookup counter %0d under traffic, previous %0d, at most %0d", count, last_lookups,
+                       scoreboard.lookups()));
+      last_lookups = count;
       read_counter(MISS_LO, count);
+      if (count < last_misses || count > scoreboard.lookups())
+        fail($sformatf("miss counter %0d under traffic, previous %0d, at most %0d", count, last_misses,
+                       scoreboard.lookups()));
+      last_misses = count;
       read_counter(READ_LO, count);
-      if (count > memory.address_count)
-        fail($sformatf("read counter %0d under traffic, %0d read addresses seen", count, memory.address_count));
+      if (count < last_reads || count > memory.address_count)
+        fail($sformatf("read counter %0d under traffic, previous %0d, %0d read addresses seen", count, last_reads,
+                       memory.address_count));
+      last_reads = count;
     end
     wait_idle(20000, "counters under traffic");
     check_counters("counters under traffic");
