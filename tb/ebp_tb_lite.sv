@@ -53,6 +53,7 @@ module ebp_tb_lite (
   // reset tracking and protocol history
   bit control_reset_seen;
   bit core_reset_seen;
+  int core_release;
   int control_release;
   longint core_reset_cycle;
   longint control_reset_cycle;
@@ -77,6 +78,7 @@ module ebp_tb_lite (
     s_ctl_rready = 0;
     control_reset_seen = 0;
     core_reset_seen = 0;
+    core_release = 0;
     control_release = 0;
     core_reset_cycle = -1;
     control_reset_cycle = -1;
@@ -131,6 +133,7 @@ module ebp_tb_lite (
       s_ctl_rready <= #DRIVE_DELAY $urandom;
       control_reset_seen = 0;
       core_reset_seen = 0;
+      core_release = 0;
       control_release = 0;
       response_pending = 0;
       read_pending = 0;
@@ -148,6 +151,11 @@ module ebp_tb_lite (
       if (core_reset_seen && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
         fail($sformatf("s_ctl ready high while the core is in reset (rst_n low from %0d): awready %0d wready %0d arready %0d",
                        core_reset_cycle, s_ctl_awready, s_ctl_wready, s_ctl_arready));
+      // the core stays in reset for two clk edges after the first edge that samples rst_n high
+      if (core_release > 0 && {s_ctl_awready, s_ctl_wready, s_ctl_arready} !== '0)
+        fail($sformatf("s_ctl ready high before the core has left reset (rst_n low from %0d): awready %0d wready %0d arready %0d",
+                       core_reset_cycle, s_ctl_awready, s_ctl_wready, s_ctl_arready));
+      core_release = core_reset_seen && rst_n;
       if (!rst_n && !core_reset_seen)
         core_reset_cycle = cycle;
       if (!ctl_rst_n && !control_reset_seen)
