@@ -5,7 +5,7 @@ set reports $::env(EBP_REPORTS)
 
 # the router's later passes work on a few stubborn markers for a long time,
 # so it stops after 30 and leaves what remains to the sign-off count
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 30 \
+detailed_route -droute_end_iter 30 \
     -output_drc $reports/5_route_drc.rpt -save_guide_updates -verbose 1
 
 # extraction drops the router's patches, so the database is written first

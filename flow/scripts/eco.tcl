@@ -56,7 +56,7 @@ foreach net [dict values $touched] {
 }
 puts "eco: [llength $added] cells added or resized, [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $::env(EBP_REPORTS)/6_eco_drc.rpt -verbose 1
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -44,7 +44,7 @@ foreach x0 $channel_x0 x1 $channel_x1 side {west east} {
 region_usage $lines core [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # timing on the global routes; repair here re-estimates the routes after
-# every move and did not finish a pass in ten minutes, so a miss is left to
+# every move and had not finished a pass after seven minutes, so a miss is left to
 # the routed database's repair
 estimate_parasitics -global_routing
 report_corners

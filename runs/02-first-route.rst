@@ -1,0 +1,135 @@
+Run 02: clock trees, routing and GDS of the full design
+=======================================================
+
+The placed database of run 01 (RTL cfdc8f2) was taken through the clock
+tree, global and detailed routing, fill and GDS with ``make route final``
+at flow commit fee8581 and later, 8 threads. This is the first layout that
+sign-off could read.
+
+Clock trees
+-----------
+
+The first tree put the register leaves of the pass-through band outside the
+band, 50 um or more from their flip-flops (``clkbuf_leaf_124`` at x = 1.5 um
+for flip-flops at x = 7 to 11 um), because the tree builder takes the band's
+partial blockage for a hard one. Its latency spread over 362 ps at SS::
+
+    448.11         network latency tracker.response_id[0]$_DFF_P_/CLK
+            810.12 network latency passthrough.out_data[42]$_DFF_P_/CLK
+
+The band's blockage is now lifted around ``clock_tree_synthesis`` as it is
+around legalization. The tree builder still puts the 257 clock gates on a
+tree of their own, and balancing them against the registers added 54 delay
+buffers at the register root. The memories' clock pins are taken off before
+the tree and joined to the nearest register leaf afterwards (3 to 26 um from
+its driver). Latency at SS, midway between early and late, over the
+flip-flops of ``clk`` before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Flip-flops
+     - Min (ps)
+     - Median (ps)
+     - Max (ps)
+     - Mean (ps)
+   * - free
+     - 6,196
+     - 413
+     - 441
+     - 465
+     - 441
+   * - gated
+     - 4,614
+     - 392
+     - 434
+     - 489
+     - 435
+
+The control tree (89 flip-flops) came out at 80 ps against 438 ps for the
+core tree. A chain of 15 BUFx4 cells ahead of its root (one to measure, then
+13 and 1) brought the gap to -1.3 ps. A first attempt counted 15 ps a buffer
+and overshot by 194 ps, since a buffer there takes about 24 ps.
+
+Repair after the tree, at both corners with ``scan_en`` free for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS SS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Cells changed
+   * - tree built
+     - -53.1
+     - -718
+     - -74.9 (3,619 endpoints)
+     -
+   * - setup repair
+     - +5.0
+     - 0
+     -
+     - 28 resized (19 Vt swaps)
+   * - hold repair
+     -
+     -
+     - +10.0
+     - 9,833 hold buffers (+3.8% area)
+   * - legalized (4_cts.odb)
+     - -15.9
+     - -60.7
+     - +5.7
+     - HPWL +25%, 40 um largest move
+
+The worst hold misses were the inputs (``tracker.response_data[13]``, the
+AXI4 read data, -74.9 ps): their input delay of 0 counts from the mean
+arrival, and the port registers sit up to 25 ps earlier than the mean. The
+hold buffers are most of the cells added, and their legalization cost the
+setup slack.
+
+Mean arrivals after repair: ``clk`` 436.6 ps at SS and 255.8 ps at FF,
+``ctl_clk`` 444.8 ps and 258.8 ps, so the control tree is 8.2 ps (SS) and
+3.0 ps (FF) later than the core tree.
+
+Global route
+------------
+
+Signals on M2 to M7 (clocks from M4), with adjustments of 0.25 on M2 and M3
+and 0.15 on M4 to M7. With 100 extra passes allowed, the router was still
+removing overflow after 15 passes and 7 minutes, each pass over a minute, so
+the passes were cut to 5 and the overflow left goes to the detailed router::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              624315        232423           37.23%             2 /  0 / 26
+    M3              845664        396277           46.86%             0 /  1 /  2
+    M4              725147        203936           28.12%             3 /  0 / 36
+    M5              824799        197710           23.97%             0 /  2 /  2
+    M6              674609        111497           16.53%             1 /  0 / 42
+    M7              677489         56340            8.32%             0 /  0 /  0
+    Total          4372023       1198183           27.41%             6 /  3 / 108
+
+The overflowed gcells lie along the south edge between x = 105 and 138 um,
+where the AXI4 read data enters (``m_axi_rdata[368]`` to ``[428]``) and its
+hold buffers stand. The band and the lane channels are not among them.
+Usage from the router's map (``build/ebp/reports/5_1_routing.csv``)::
+
+    routing usage, band: mean 57.9%, 90th percentile 69.4%, max 91.4% over 17484 gcells
+    routing usage, west lane channel: mean 62.8%, 90th percentile 75.7%, max 94.4% over 6762 gcells
+    routing usage, east lane channel: mean 55.1%, 90th percentile 70.3%, max 94.3% over 6762 gcells
+    routing usage, core: mean 65.9%, 90th percentile 88.9%, max 108.6% over 99264 gcells
+
+Timing on the global routes::
+
+    setup slow: worst slack -83.8 ps at tracker.slot_readers[57][6]$_SDFF_PP0_/D
+    hold slow: worst slack -2.3 ps at tracker.slot_readers[35][6]$_SDFF_PP0_/SI
+    setup fast: worst slack 162.0 ps at tracker.issued[2]$_SDFF_PP0_/D
+    hold fast: worst slack 2.2 ps at cache[2].memory.ram/addr_in[2]
+    tns max -3573.37
+
+Repair at the global route (228 endpoints) had not finished its first pass
+after about seven minutes and was stopped, so detailed routing started from the
+unrepaired global route, against the rule of starting with setup nearly
+met, because the session's time was fixed. ``check_antennas`` found 0 nets
+and 0 pins, as expected on a kit without antenna rules.
