@@ -7,9 +7,10 @@ cases through it and reported the faults that they could show, R1 to R8 below.
 A second review of the plan added cases 1 to 4. Each fix is now part of the
 specification. The status column gives what has run. The testbench runs
 ``test=workload``, ``test=random`` (seeds 1 and 2), ``test=extremes``,
-``test=stalls``, ``test=registers`` and ``test=cases`` passed on the RTL.
-``test=errors`` and ``test=resets`` fail (tb/pending), so the rows that rest
-on them alone are not counted as passed. The Murphi results are given in the
+``test=stalls``, ``test=errors``, ``test=registers``, ``test=resets`` and
+``test=cases`` all passed on the RTL at commit 716bc0a, with line coverage
+of 99.2% and branch coverage of 99.0%. The four-state reset run
+(``make check-xprop``) passed on the same RTL. The Murphi results are given in the
 chapter Protocol and pipeline models.
 
 .. list-table::
@@ -35,7 +36,7 @@ chapter Protocol and pipeline models.
      - ``test=cases`` (evict set 0 and hit it again), ``test=stalls``
        (eviction and return in set 0), ``test=random`` (set conflicts), the
        four-state Icarus run
-     - testbench passed, four-state run planned
+     - testbench and four-state run passed
    * - R2
      - A staging row is read one cycle ahead of its slot. If the stall rises
        for that slot, the capture is held, a returning row is written into
@@ -83,7 +84,7 @@ chapter Protocol and pipeline models.
        length (Interface, Clocks and resets).
      - ``test=resets`` (read pending, AXI4-Lite write at the reset's first
        edge, access in the first cycle after each reset)
-     - failing, see tb/pending
+     - passed
    * - R5
      - After a core reset alone the stream sources are not reset, so offset
        128 closes the first bag after 128 rows and every later batch stays out
@@ -95,7 +96,7 @@ chapter Protocol and pipeline models.
      - ``test=cases`` (cases 05 and 06, mismatched TLASTs both ways),
        ``test=random`` (mismatched batches), ``test=errors`` and
        ``test=resets`` (core reset in mid-batch)
-     - mismatches passed, core reset in mid-batch failing, see tb/pending
+     - passed
    * - R6
      - Row 7 of table 1 is cached, software writes a new base, and the next
        bag [7] hits and sums table 1's row. A half-written 40-bit base and
@@ -120,8 +121,7 @@ chapter Protocol and pipeline models.
      - ``test=cases`` (case 11, error responses with later hits),
        ``test=random`` (error responses), ``test=errors`` (error response on
        a row that is then hit)
-     - ``test=cases`` and ``test=random`` passed, ``test=errors`` failing,
-       see tb/pending
+     - passed
    * - R8
      - With the holding registers in the east strip, 1,536 sum wires must
        pass cache macro D3, which blocks M1 to M4 and leaves about 984
@@ -192,7 +192,7 @@ chapter Protocol and pipeline models.
      - ``test=cases`` (cases 02 and 07, batches of empty bags only, each
        followed by a normal batch), ``test=errors`` (the same at the start
        of the run)
-     - ``test=cases`` passed, ``test=errors`` failing, see tb/pending
+     - passed
 
 The first review also worked through the following and found them sound:
 tag and data ordering (eviction in one set, A-B-A merging, duplicates in one
