@@ -5,7 +5,7 @@ CONFIG := signoff/ebp.toml
 include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: help ci bench mutants coverage early model model-test times
+.PHONY: help ci bench mutants coverage function early model model-test times
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -26,6 +26,10 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-mutants
 
+# from the RTL freeze on, coverage runs on every landing beside the mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+
 coverage:
 	signoff run $(CONFIG) --only lock,design,bench,coverage -j 4 --out build/signoff-coverage
 
@@ -35,4 +39,4 @@ early: build/ebp/3_place.odb
 model:
 	bash model/murphi/run.sh
 
-ci: model-test mutants early check-floorplan
+ci: model-test check-xprop function early check-floorplan
