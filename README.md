@@ -34,6 +34,17 @@ macros in the west strip, the pass-through band between the macro rows).
 | Static IR drop | 3% per rail | not run | - |
 | Sign-off | SIGNOFF PASS | not run | - |
 
+## RTL freeze
+
+The RTL is frozen at commit d1bea50, the last commit that changed `rtl/`.
+The placed and routed databases of runs 01 and 02 are built from it. From
+now on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message, and coverage runs on every landing.
+At the freeze the testbench reached 99.2% of the RTL's lines and 99.0% of
+its branches, and caught 27 of 30 drawn mutants and 16 of 20 in control
+logic (`signoff run --only lock,design,bench,coverage,mutants`, testbench
+commit 716bc0a).
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -63,10 +74,13 @@ The test command, which `.ci/run` calls on every landing:
 
     make ci
 
-It runs the reference model's self-tests, the testbench and the mutants
-through `signoff run --only lock,design,bench,mutants`, the flow through
+It runs the reference model's self-tests, the four-state reset check, the
+testbench, coverage and mutants through
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check.
+floorplan and scan check. A clean clone took 41 minutes on this machine
+with other runs beside it, above the 20 minutes aimed at: global placement
+alone takes about 12 minutes and the mutants about 9.
 
 | Command | What it does |
 |---|---|
