@@ -133,3 +133,49 @@ after about seven minutes and was stopped, so detailed routing started from the
 unrepaired global route, against the rule of starting with setup nearly
 met, because the session's time was fixed. ``check_antennas`` found 0 nets
 and 0 pins, as expected on a kit without antenna rules.
+
+Detailed route
+--------------
+
+The detailed router started at 04:46 from that global route, with its
+passes capped at 30. Markers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Markers
+     - Elapsed (min)
+   * - 0
+     - 22,374
+     - 15.9
+   * - 1
+     - 3,798
+     - 16.1
+   * - 2
+     - 2,808
+     - 10.2
+   * - 3
+     - 90
+     - 3.6
+   * - 4
+     - 26
+     - 3.1
+   * - 5
+     - 25
+     - 2.2
+   * - 6
+     - 25
+     - 1.9
+
+The 26 markers left after pass 4 are all on M2 to M4::
+
+    Viol/Layer          M2     M3     M4
+    EOL                  1      0      0
+    Metal Spacing        1      6      1
+    Recheck              1      4      1
+    Short                1      1      3
+    eolKeepOut           6      0      0
+
+From pass 5 on, the router works on these few tiles on one thread at about
+two minutes a pass, so the 30 passes end about 50 minutes after pass 4.

@@ -9,6 +9,20 @@ global_connect
 require_supplies
 check_placement -verbose
 
+# cells by threshold, fill and taps aside
+set thresholds {L 0 SL 0 R 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name] || [string match TAPCELL* $name]} continue
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
+        dict incr thresholds $vt
+    }
+}
+set cells [tcl::mathop::+ {*}[dict values $thresholds]]
+puts [format "cells: %d, LVT %d, SLVT %d (%.1f%%), RVT %d" $cells [dict get $thresholds L] \
+    [dict get $thresholds SL] [expr {100.0 * [dict get $thresholds SL] / $cells}] [dict get $thresholds R]]
+report_design_area
+
 set final [file rootname $::env(EBP_OUT)]
 write_db $final.odb
 write_def $final.def
