@@ -30,3 +30,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 62,559 + 5,098 taps
      - 32,369
      - 01-first-placement.rst
+   * - 02
+     - aa161af (RTL cfdc8f2)
+     - detailed route, pass 7 of 30
+     - -83.8 (global route)
+     - -3,573 (global route)
+     - +2.2 (global route)
+     - 108
+     - 25 (router, pass 6)
+     - 75,101 + 5,098 taps (after the tree)
+     - 32,369
+     - 02-first-route.rst
