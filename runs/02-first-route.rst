@@ -177,5 +177,25 @@ The 26 markers left after pass 4 are all on M2 to M4::
     Short                1      1      3
     eolKeepOut           6      0      0
 
-From pass 5 on, the router works on these few tiles on one thread at about
-two minutes a pass, so the 30 passes end about 50 minutes after pass 4.
+From pass 5 on, the router worked on these few tiles on about one thread,
+two minutes a pass. Pass 7, the first on the stubborn tiles, took six
+minutes and cleared them all (0 markers), and routing ended after 58.6
+minutes.
+
+Timing after extraction with the kit's rules (``extract_parasitics``), as
+the detailed-route stage reports it::
+
+    setup slow: worst slack 94.7 ps at regs.read_error_count[31]$_SDFFE_PP0P_/D
+    hold slow: worst slack -58.4 ps at staging[0].memory.ram/wd_in[13]
+    setup fast: worst slack 264.3 ps at tracker.response_gate.gate/ENA
+    hold fast: worst slack -64.8 ps at staging[0].memory.ram/wd_in[13]
+    tns max 0.00
+    tns min -8145.11
+
+Setup is 178 ps better than on the global route's estimate, more than the
+20 to 45 ps that was expected, so the estimate and the extraction differ
+widely on this layout and the sign-off figure decides. Hold misses at the
+staging memories' write data inputs by 65 ps at FF: the extracted wires are
+shorter in delay than the estimate that hold repair worked on, and those
+inputs need about 50 ps of hold. The routed database has not been repaired
+yet (``make eco`` is the stage for it).

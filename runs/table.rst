@@ -32,12 +32,12 @@ otherwise. A dash means the figure does not exist at that stage.
      - 01-first-placement.rst
    * - 02
      - aa161af (RTL cfdc8f2)
-     - detailed route, pass 7 of 30
-     - -83.8 (global route)
-     - -3,573 (global route)
-     - +2.2 (global route)
+     - detailed route
+     - +94.7 (extracted; -83.8 on the global route)
+     - 0 (extracted; -3,573 on the global route)
+     - -64.8 (extracted)
      - 108
-     - 25 (router, pass 6)
+     - 0 (router)
      - 75,101 + 5,098 taps (after the tree)
      - 32,369
      - 02-first-route.rst
