@@ -59,7 +59,8 @@ global_route -end_incremental
 detailed_route \
     -output_drc $::env(EBP_REPORTS)/6_eco_drc.rpt -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 require_supplies
 estimate_parasitics -global_routing

@@ -2,9 +2,10 @@ source [file dirname [info script]]/open.tcl
 set ::clock_tree_built 1
 read_constraints
 
-# every gap in the rows gets a filler; decaps stay out, since cells added
-# after routing can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# every gap in the rows gets a filler of its neighbours' threshold; decaps
+# stay out, since cells added after routing can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 require_supplies
 check_placement -verbose
