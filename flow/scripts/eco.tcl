@@ -59,8 +59,10 @@ global_route -end_incremental
 detailed_route \
     -output_drc $::env(EBP_REPORTS)/6_eco_drc.rpt -verbose 1
 
+set lifted [lift_blockages]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+restore_blockages $lifted
 global_connect
 require_supplies
 estimate_parasitics -global_routing
