@@ -199,3 +199,22 @@ staging memories' write data inputs by 65 ps at FF: the extracted wires are
 shorter in delay than the estimate that hold repair worked on, and those
 inputs need about 50 ps of hold. The routed database has not been repaired
 yet (``make eco`` is the stage for it).
+
+Fill, GDS and sign-off
+----------------------
+
+Fill first failed twice: the filler placement wants a filler of each
+threshold that meets a gap (``DPL-0050 No fillers found for SLVTN``), and
+with the band's partial blockage in place it left the band unfilled
+(224,485 fillers) and its placement check failed on 12,707 cells
+(``DPL-0004``). With fillers of all three thresholds and the blockage lifted
+around fill, 340,788 fillers were placed and the check passed. The final
+stage counts::
+
+    cells: 75101, LVT 74676, SLVT 168 (0.2%), RVT 257
+    Design area 19823 um^2 61% utilization.
+
+``signoff run signoff/ebp.toml --out build/signoff-full -j 8`` was started
+on ``6_final.odb`` and ``6_final.gds`` as soon as they existed. Its verdict
+and items were not in when this record was written, so the open items list
+only the flow's own figures.
