@@ -35,7 +35,7 @@ proc add_delay_buffers {count} {
     for {set index 0} {$index < $count} {incr index} {
         set number [incr ::delay_buffers]
         set buffer [odb::dbInst_create $block $master ctl_clk_delay_$number]
-        set net [odb::dbNet_create $block ctl_clk_delay_$number]
+        set net [odb::dbNet_create $block ctl_clk_chain_$number]
         $net setSigType CLOCK
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED

@@ -4,11 +4,12 @@ read_constraints
 
 # every gap in the rows gets a filler of its neighbours' threshold; decaps
 # stay out, since cells added after routing can break spacing to the wires
-set lifted [lift_blockages]
+# the band's partial blockage served placement alone, and every later
+# placement check takes it for a hard one, so it stays out from here on
+lift_blockages
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
-restore_blockages $lifted
 global_connect
 require_supplies
 
