@@ -215,6 +215,35 @@ stage counts::
     Design area 19823 um^2 61% utilization.
 
 ``signoff run signoff/ebp.toml --out build/signoff-full -j 8`` was started
-on ``6_final.odb`` and ``6_final.gds`` as soon as they existed. Its verdict
-and items were not in when this record was written, so the open items list
-only the flow's own figures.
+on ``6_final.odb`` and ``6_final.gds`` at commit 2d52b79. It first stopped
+at once because ``signoff/pending`` and ``tb/pending`` both existed, so the
+former was dropped. Results of the checks that had finished 14 minutes in
+(the run was still going when this was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, grid, lvs, bench, coverage, corners
+     - pass
+   * - rtl, structure, crossings, equiv, power, ir
+     - error: Yosys refuses the final netlist, where the control clock chain's buffers and nets share names (``ctl_clk_delay_1``)
+   * - parasitics
+     - fail: the same 15 chain nets have no parasitics
+   * - placement
+     - fail: ``placed in rows`` on 129,010 cells, those under the band's partial blockage, which the database still held
+   * - slack
+     - fail: setup/func/SS -92.2 ps (``lookup.result_match[22]`` to ``tracker.slot_readers[57][6]``, 74 endpoints, 1.515 ns in all); output_setup/func/SS -21.1 ps (``m_out_tdata[194]``, 17 endpoints); hold/func/SS and hold/shift/SS -1.7 ps (``scan_in[3]``); hold at FF passes
+   * - electrical
+     - fail: slew over 320 ps on 39 (SS) to 103 (FF) pins, worst ``tracker.slot_readers[58][6]/SI`` 422 ps and the ``SE`` pins of ``tracker.response_data``
+
+Sign-off's setup figure (-92.2 ps) contradicts the flow's +94.7 ps after its
+own extraction, and its hold at FF passes where the flow read -64.8 ps. The
+flow's post-route report is therefore not to be trusted until it is read the
+same way as sign-off's (one corner at a time, ``read_spef`` for each). The
+setup miss is the same path as at the global route (-83.8 ps).
+
+The chain's nets are now named ``ctl_clk_chain_N`` and the final stage
+leaves the band's blockage out of the database (commit c92cf17). Neither
+change has been run yet, nor has the routed database been repaired.

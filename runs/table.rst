@@ -33,9 +33,9 @@ otherwise. A dash means the figure does not exist at that stage.
    * - 02
      - aa161af (RTL cfdc8f2)
      - detailed route
-     - +94.7 (extracted; -83.8 on the global route)
-     - 0 (extracted; -3,573 on the global route)
-     - -64.8 (extracted)
+     - -92.2 (sign-off)
+     - -1,515 (sign-off)
+     - passes (sign-off); -1.7 at SS
      - 108
      - 0 (router)
      - 75,101 + 5,098 taps (after the tree)
