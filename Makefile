@@ -5,7 +5,7 @@ CONFIG := signoff/ebp.toml
 include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: help ci bench mutants coverage function early model model-test times
+.PHONY: help ci bench mutants coverage function early model model-test times signoff
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -40,3 +40,11 @@ model:
 	bash model/murphi/run.sh
 
 ci: model-test check-xprop function early check-floorplan
+
+# the whole rebuild to GDS and the sign-off run, then the project's own checks
+# on the final database; every part runs, and any failure fails the target
+signoff:
+	status=0; \
+	$(MAKE) signoff-flow || status=1; \
+	$(MAKE) -k checks EBP_DB=build/ebp/6_final.odb || status=1; \
+	exit $$status
