@@ -15,24 +15,34 @@ The picture is the placed design of run 01 (cache data macros in two facing
 pairs in the north half, staging macros in the south half, tag and queue
 macros in the west strip, the pass-through band between the macro rows).
 
-**Status: not signed off.** The design has not been routed yet, so no
-`signoff run` has judged timing, layout or the decks.
+**Status: not signed off.** Run 02 took the design through clock trees,
+routing (no router markers after seven passes), fill and GDS
+(`doc/images/routed.png`), and the first `signoff run` on it failed on
+setup slack (-92.2 ps), output setup (-21.1 ps), one hold path (-1.7 ps),
+slew and two faults of the final database that are fixed in the flow but not
+yet rebuilt. Every miss is listed with its figure in `tb/pending` and
+described in `runs/02-first-route.rst`.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | placed WNS +12.6 ps, TNS 0 (ideal clocks) | run 01 |
-| Placed slack before routing | within 5% of the period (-47 ps) | +12.6 ps | run 01 |
-| Hold at FF | no violation | not analysed yet | - |
-| Sustained rows per cycle (64 lanes) | at least 0.8 | 0.8333 (hit rate 0.80) | bench `test=workload`, commit 0f7bb7f |
-| Stall path | single cycle, no exception | +89.3 ps, 14 cells, 2 buffers (placed, SS, ideal clocks) | run 01 |
-| SLVT share | at most 28% of cells | 0% (placed) | run 01 |
-| Cells | about 48,000 (ceiling 96,000) | 62,559 placed, plus 5,098 taps | run 01 |
-| Utilization at floorplan | 54% | 54.08% | run 01 |
+| Setup at SS, 943 ps with 5% OCV | no violation | -92.2 ps, 74 endpoints, TNS -1.515 ns (`tracker.slot_readers`) | run 02, sign-off |
+| Output budgets | no violation | -21.1 ps on `m_out_tdata`, 17 endpoints | run 02, sign-off |
+| Hold at SS and FF | no violation | FF passes; SS -1.7 ps on `scan_in[3]` | run 02, sign-off |
+| Placed slack before routing | within 5% of the period (-47 ps) | +12.6 ps (ideal clocks) | run 01 |
+| Sustained rows per cycle (64 lanes) | at least 0.8 | 0.8333 (hit rate 0.80) | sign-off bench `test=workload`, run 02 |
+| Stall path | single cycle, no exception | +89.3 ps, 14 cells, 2 buffers (placed, SS) | run 01, `make check-stall` |
+| SLVT share | at most 28% of cells | 0.2% (168 of 75,101) | run 02, final database |
+| Cells | about 48,000 (ceiling 96,000) | 62,415 synthesized, 75,101 final (9,833 hold buffers) | runs 01 and 02 |
+| Utilization at floorplan | 54% | 54.08% (61% final) | runs 01 and 02 |
 | Outline | height 1.25 x width | core 161.136 x 200.880 um | run 01 |
-| Static IR drop | 3% per rail | not run | - |
-| Sign-off | SIGNOFF PASS | not run | - |
+| Router markers | none | 0 | run 02 |
+| LVS | no open, short or port fault | pass | run 02, sign-off |
+| Static IR drop | 3% per rail | not measured (power check could not read the final netlist) | run 02 |
+| Coverage | 90% of lines and branches | 99.2% and 99.0% | sign-off coverage, run 02 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `make function`, commit 716bc0a |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | run 02 |
 
 ## RTL freeze
 
@@ -87,6 +97,7 @@ alone takes about 12 minutes and the mutants about 9.
 | `make place` | synthesis, floorplan, pins, macros, taps, grid, scan swap, placement and scan stitch under `build/ebp/` |
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the Murphi models (outside CI, about 11 minutes) |
+| `make signoff` | rebuild to GDS, the hand-off views, the whole `signoff run` and the project's checks on the final database |
 | `make times` | gives a fresh checkout its commit times, so a kept `build/` rebuilds only stages whose inputs changed |
 
 `build/` is not committed. Every result is rebuilt from committed files.
