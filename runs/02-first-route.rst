@@ -247,3 +247,17 @@ setup miss is the same path as at the global route (-83.8 ps).
 The chain's nets are now named ``ctl_clk_chain_N`` and the final stage
 leaves the band's blockage out of the database (commit c92cf17). Neither
 change has been run yet, nor has the routed database been repaired.
+
+The first sign-off run stopped with the session that started it, before
+mutants, drc, routing, clocks, sdc, constrained, exceptions and goals had
+finished. A second run of those layout and timing checks on the same
+database (``signoff run signoff/ebp.toml --only
+routing,antenna,drc,clocks,sdc,constrained,exceptions,goals -j 4 --out
+build/signoff-rest``) gave, before this session ended::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  routing      6 of 6 items passed, 1032 s
+
+drc, clocks, sdc, constrained, exceptions and goals had not finished after
+29 minutes and are not judged for this database. mutants is judged
+separately by the landing check (27 of 30 and 16 of 20 caught).
