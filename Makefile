@@ -42,9 +42,11 @@ model:
 ci: model-test check-xprop function early check-floorplan
 
 # the whole rebuild to GDS and the sign-off run, then the project's own checks
-# on the final database; every part runs, and any failure fails the target
+# on the final database with sign-off's parasitics of each corner; every part
+# runs, and any failure fails the target
 signoff:
 	status=0; \
 	$(MAKE) signoff-flow || status=1; \
-	$(MAKE) -k checks EBP_DB=build/ebp/6_final.odb || status=1; \
+	$(MAKE) -k checks EBP_DB=build/ebp/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef \
+		EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef || status=1; \
 	exit $$status

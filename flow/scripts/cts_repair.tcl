@@ -78,9 +78,19 @@ read_constraints
 require_constrained
 estimate_parasitics -placement
 
+# slew and capacitance again with the tree's loads, with scan_en free so that
+# its tree is repaired too; run 02's routed scan enable and scan input pins
+# were up to 102 ps over the 320 ps limit with no margin here
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 # setup at the slow corner with the functional enable held; hold at both
-# corners with scan_en free, so that the shift paths are repaired too
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# corners with scan_en free, so that the shift paths are repaired too. In
+# run 02 the worst setup path lost 21 ps in legalization and another 68 ps
+# from this stage's estimate to the global route, so the setup margin holds
+# most of that loss
+repair_timing -setup -setup_margin 40 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
