@@ -3,6 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/ebp.toml
 
 include flow/flow.mk
+include flow/eco.mk
 -include checks/checks.mk
 
 .PHONY: help ci bench mutants coverage function early model model-test times signoff

@@ -17,7 +17,7 @@ EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(EBP_SYNTH_DONT_USE)"
 EBP_ORFS_RESULTS = $(EBP_BUILD)/orfs/results/asap7/ebp/base
 
-.PHONY: synth floorplan place check-floorplan picture cts route final eco views signoff-flow routed-picture
+.PHONY: synth floorplan place check-floorplan picture cts route final views signoff-flow routed-picture
 
 synth: $(EBP_BUILD)/1_synth.v
 
@@ -173,14 +173,6 @@ $(EBP_BUILD)/6_final.gds: $(EBP_BUILD)/6_final.odb $(EBP_BUILD)/klayout.lyt
 		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
-
-# routed-database repair, run only when the routed timing calls for it
-eco: $(EBP_BUILD)/6_eco.odb
-
-$(EBP_BUILD)/6_eco.odb: export EBP_CORNERS = slow fast
-$(EBP_BUILD)/6_eco.odb: export EBP_SPEF = $(EBP_BUILD)/views/ebp.spef
-$(EBP_BUILD)/6_eco.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl $(EBP_BUILD)/views/ebp_slow.lib
-	$(call ebp_stage,eco,$<)
 
 # hand-off views: abstract, netlist, parasitics, the SDC of each mode, and a
 # timing model for each corner, written in a session with that corner alone

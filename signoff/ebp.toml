@@ -2,10 +2,19 @@ include = "signoff/ebp.limits.toml"
 design = "design.json"
 patience = 4
 
+# ctl_clk comes from the same source as clk, and each of its rising edges
+# coincides with one of clk's
+related_clocks = [["clk", "ctl_clk"]]
+
+# the layout's folder: build/ebp from the flow, build/ebp/eco after the
+# routed-database repair (-D layout=build/ebp/eco)
+[vars]
+layout = "build/ebp"
+
 [files]
 synth = "build/ebp/1_synth.v"
-odb = "build/ebp/6_final.odb"
-gds = "build/ebp/6_final.gds"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

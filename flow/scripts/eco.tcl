@@ -3,47 +3,83 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# timing on the hand-off parasitics; extracting here would drop the
+# sign-off's parasitics, one file a corner; extracting here would drop the
 # router's patches from the database that this stage writes
-read_spef $::env(EBP_SPEF)
+read_spef -corner slow $::env(EBP_SPEF_SS)
+read_spef -corner fast $::env(EBP_SPEF_FF)
 report_corners
 
-# fill out, then setup and hold repair between incremental routes; cells
-# that were there stay where they are
+# placement and master of every cell before the repair
 remove_fillers
-set kept {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend kept $inst
-    }
-}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
-foreach inst $kept {
-    $inst setPlacementStatus LOCKED
-}
-legalize
-foreach inst $kept {
-    $inst setPlacementStatus PLACED
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# nets of new and resized cells are routed again from scratch
-set added {}
+# slew first, then setup, then hold, with scan_en free except for setup.
+# Buffer removal crashes the resizer (signal 11 in stitchTrees) on
+# extracted parasitics, so it is left out.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# on extracted parasitics the resizer leaves a few hold endpoints unrepaired
+# (RSZ-0064), so each of those gets a buffer of its own ahead of the pin
+set patch 0
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 \
+            -endpoint_path_count 1 -scenes $corner] {
+        set pin [$path pin]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set net [get_nets -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [$inst getLocation] x y
+        incr patch
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_$patch -net_name eco_hold_net_$patch
+    }
+}
+puts "eco: $patch hold buffers ahead of single pins"
+set_case_analysis 0 [get_ports scan_en]
+report_corners
+
+# locked neighbours left no room for the upsized cells, so legalization may
+# move any cell, and every net of a new, resized or moved cell is routed
+# again; the band's partial blockage, if any, stays out as in the final stage
+lift_blockages
+detailed_placement
+
+# the legalizer also takes back the mirroring of cells that it leaves in
+# place (28,500 in a trial on run 02), so those get their orientation back
+set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        lappend added $inst
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient ne [$inst getOrient]} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts "eco: $restored cells mirrored back"
+check_placement -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend changed $inst
     }
 }
 set touched {}
-foreach inst $added {
+foreach inst $changed {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -54,21 +90,28 @@ foreach inst $added {
 foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
 }
-puts "eco: [llength $added] cells added or resized, [dict size $touched] nets rerouted"
+puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted signal nets without wires before routing"
 global_route -end_incremental
-detailed_route \
+detailed_route -droute_end_iter 30 \
     -output_drc $::env(EBP_REPORTS)/6_eco_drc.rpt -verbose 1
+write_db [file rootname $::env(EBP_OUT)]_routed.odb
 
-set lifted [lift_blockages]
+# fill as in the final stage
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-restore_blockages $lifted
+check_placement -verbose
 global_connect
 require_supplies
-estimate_parasitics -global_routing
-report_corners
 
 set final [file rootname $::env(EBP_OUT)]
 write_db $final.odb
 write_def $final.def
 write_verilog $final.v
+write_sdc -no_timestamp $final.sdc

@@ -1,0 +1,26 @@
+# routed-database repair on sign-off's parasitics of each corner; its rules
+# stay out of flow.mk, on which every stage from the floorplan depends
+EBP_ECO = $(EBP_BUILD)/eco
+EBP_ECO_SPEF ?= build/signoff-full/parasitics
+
+.PHONY: eco
+
+eco: $(EBP_ECO)/6_final.gds
+
+$(EBP_ECO)/6_final.odb: export EBP_CORNERS = slow fast
+$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
+	mkdir -p $(EBP_ECO) $(EBP_BUILD)/logs $(EBP_REPORTS)
+	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef \
+		$(EBP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco.log
+
+$(EBP_ECO)/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(EBP_ECO)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(EBP_TECH_LEF) $(EBP_LEFS) --reference-dir $(EBP_ECO) --use-relative-paths
+
+$(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt
+	cd $(EBP_ECO) && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ebp \
+		-rd in_def=6_final.def \
+		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_eco_gds.log
