@@ -16,6 +16,31 @@ synth = "build/ebp/1_synth.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every read fetches one 64-byte row, so the read address is 64-byte aligned"
+
+[[allow]]
+what = "constant_output"
+names = ["s_ctl_bresp", "s_ctl_rresp"]
+reason = "every register access completes with OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["s_ctl_awaddr[0]", "s_ctl_awaddr[1]", "s_ctl_araddr[0]", "s_ctl_araddr[1]"]
+reason = "registers are 32 bits wide and written whole, so address bits 1 and 0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "OKAY and EXOKAY both mark a good row, and SLVERR and DECERR both an error, so only bit 1 is read"
+
+[[allow]]
+what = "unread_input"
+names = ["s_idx_tkeep[1]", "s_idx_tkeep[2]", "s_idx_tkeep[3]", "s_idx_tkeep[5]", "s_idx_tkeep[6]", "s_idx_tkeep[7]"]
+reason = "an index is present when the first byte qualifier of its 32-bit half is high, and the others are ignored"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/ebp_func.sdc"]
