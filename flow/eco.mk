@@ -1,9 +1,22 @@
 # routed-database repair on sign-off's parasitics of each corner; its rules
 # stay out of flow.mk, on which every stage from the floorplan depends
 EBP_ECO = $(EBP_BUILD)/eco
-EBP_ECO_SPEF ?= build/signoff-full/parasitics
+EBP_PRE = build/signoff-pre
+EBP_ECO_SPEF ?= $(EBP_PRE)/parasitics
+# make signoff EBP_RECORD=--record renews runs/signoff.csv from the final run
+EBP_RECORD ?=
 
-.PHONY: eco
+.PHONY: eco signoff-pre signoff-final views routed-picture
+
+# sign-off's extraction of the routed database at each corner, with the slack
+# and slew that the repair starts from; its misses are expected, so only
+# missing parasitics fail the rule
+signoff-pre: $(EBP_PRE)/parasitics/SS.spef
+
+$(EBP_PRE)/parasitics/SS.spef $(EBP_PRE)/parasitics/FF.spef &: $(EBP_BUILD)/6_final.gds
+	signoff run signoff/ebp.toml -D layout=$(EBP_BUILD) --only lock,parasitics,slack,electrical,clocks \
+		--out $(EBP_PRE) -j $(EBP_THREADS) || true
+	test -s $(EBP_PRE)/parasitics/SS.spef -a -s $(EBP_PRE)/parasitics/FF.spef
 
 eco: $(EBP_ECO)/6_final.gds
 
@@ -24,3 +37,37 @@ $(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt
 		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_eco_gds.log
+
+# hand-off views of the repaired layout: abstract, netlist, parasitics, the SDC
+# of each mode, and a timing model for each corner, written in a session with
+# that corner alone
+EBP_VIEWS = $(EBP_BUILD)/views
+
+views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
+
+$(EBP_VIEWS)/ebp_slow.lib: export EBP_CORNERS = slow
+$(EBP_VIEWS)/ebp_slow.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl
+	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
+	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
+		| tee $(EBP_BUILD)/logs/views_slow.log
+
+$(EBP_VIEWS)/ebp_fast.lib: export EBP_CORNERS = fast
+$(EBP_VIEWS)/ebp_fast.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
+	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
+		| tee $(EBP_BUILD)/logs/views_fast.log
+
+$(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
+	mkdir -p $(EBP_VIEWS)
+	cp $< $@
+
+# the whole flow: GDS, sign-off's extraction, the repair, the views, and the
+# complete sign-off run on the repaired layout
+signoff-final: $(EBP_ECO)/6_final.gds views
+	signoff run signoff/ebp.toml -D layout=$(EBP_ECO) --out build/signoff-full -j $(EBP_THREADS) $(EBP_RECORD)
+
+# layout picture of the repaired block, signal layers only
+routed-picture: $(EBP_ECO)/routed.png
+
+$(EBP_ECO)/routed.png: $(EBP_ECO)/6_final.gds flow/scripts/routed_picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(EBP_PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
+		-rd width=$(EBP_PICTURE_WIDTH) -r flow/scripts/routed_picture.py

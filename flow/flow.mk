@@ -17,7 +17,7 @@ EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(EBP_SYNTH_DONT_USE)"
 EBP_ORFS_RESULTS = $(EBP_BUILD)/orfs/results/asap7/ebp/base
 
-.PHONY: synth floorplan place check-floorplan picture cts route final views signoff-flow routed-picture
+.PHONY: synth floorplan place check-floorplan picture cts route final
 
 synth: $(EBP_BUILD)/1_synth.v
 
@@ -174,34 +174,3 @@ $(EBP_BUILD)/6_final.gds: $(EBP_BUILD)/6_final.odb $(EBP_BUILD)/klayout.lyt
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/6_gds.log
 
-# hand-off views: abstract, netlist, parasitics, the SDC of each mode, and a
-# timing model for each corner, written in a session with that corner alone
-EBP_VIEWS = $(EBP_BUILD)/views
-
-views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
-
-$(EBP_VIEWS)/ebp_slow.lib: export EBP_CORNERS = slow
-$(EBP_VIEWS)/ebp_slow.lib: $(EBP_BUILD)/6_final.odb flow/scripts/views.tcl
-	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
-	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
-		| tee $(EBP_BUILD)/logs/views_slow.log
-
-$(EBP_VIEWS)/ebp_fast.lib: export EBP_CORNERS = fast
-$(EBP_VIEWS)/ebp_fast.lib: $(EBP_BUILD)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
-	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
-		| tee $(EBP_BUILD)/logs/views_fast.log
-
-$(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
-	mkdir -p $(EBP_VIEWS)
-	cp $< $@
-
-# the whole flow from synthesis to GDS and views, then the sign-off run
-signoff-flow: $(EBP_BUILD)/6_final.gds views
-	signoff run signoff/ebp.toml --out build/signoff-full -j $(EBP_THREADS)
-
-# layout picture of the routed block, signal layers only
-routed-picture: $(EBP_BUILD)/routed.png
-
-$(EBP_BUILD)/routed.png: $(EBP_BUILD)/6_final.gds flow/scripts/routed_picture.py
-	klayout -zz -rd gds=$< -rd lyp=$(EBP_PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
-		-rd width=$(EBP_PICTURE_WIDTH) -r flow/scripts/routed_picture.py

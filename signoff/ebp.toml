@@ -6,10 +6,10 @@ patience = 4
 # coincides with one of clk's
 related_clocks = [["clk", "ctl_clk"]]
 
-# the layout's folder: build/ebp from the flow, build/ebp/eco after the
-# routed-database repair (-D layout=build/ebp/eco)
+# the layout's folder: build/ebp/eco after the routed-database repair, the
+# final layout; build/ebp straight from the flow (-D layout=build/ebp)
 [vars]
-layout = "build/ebp"
+layout = "build/ebp/eco"
 
 [files]
 synth = "build/ebp/1_synth.v"
