@@ -16,12 +16,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# slew first, then setup, then hold, with scan_en free except for setup.
-# Buffer removal crashes the resizer (signal 11 in stitchTrees) on
-# extracted parasitics, so it is left out.
+# the clock leaves' edges first, then slew, then setup, then hold, with
+# scan_en free except for setup. Buffer removal crashes the resizer (signal
+# 11 in stitchTrees) on extracted parasitics, so it is left out.
 global_route -start_incremental
+source [file dirname [info script]]/eco_clock.tcl
+eco_clock_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,51 @@
+# clock leaves whose sinks see a slow edge get a stronger driver. The tree
+# stage hangs each memory's clock pin on the nearest register leaf after the
+# tree is built, and in run 03 two such leaves, each with long wires to two
+# cache memories or to both clock pins of the queue register file, reached
+# 79.2 ps at TT against the specification's 60 ps at registers' clock pins.
+# The limit is judged at TT; this stage times SS, where the tree's edges are
+# 1.47 times slower (113 ps against 77 ps on the worst leaf of run 05's tree
+# estimate), so 75 ps at SS leaves about 15% of margin.
+set eco_clock_slew_limit 75.0
+set eco_clock_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# worst slew at the clock pins of registers, clock gates and memories on a
+# net; the tree's own buffers and its dummy loads are left out
+proc eco_clock_leaf_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        if {[string match {[BI][UN][FV]*} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+proc eco_clock_repair {} {
+    global eco_clock_slew_limit eco_clock_sizes
+    set resized 0
+    set left 0
+    foreach net [get_nets -hierarchical clknet_*] {
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        while {[set slew [eco_clock_leaf_slew $net]] > $eco_clock_slew_limit} {
+            set index [lsearch -exact $eco_clock_sizes [get_property $cell ref_name]]
+            if {$index < 0 || $index == [llength $eco_clock_sizes] - 1} {
+                puts [format "eco: clock net %s keeps %.1f ps behind %s" [get_full_name $net] $slew \
+                    [get_property $cell ref_name]]
+                incr left
+                break
+            }
+            set size [lindex $eco_clock_sizes [expr {$index + 1}]]
+            puts [format "eco: clock net %s at %.1f ps, %s becomes %s" [get_full_name $net] $slew \
+                [get_full_name $cell] $size]
+            replace_cell $cell [lindex [get_lib_cells */$size] 0]
+            incr resized
+        }
+    }
+    puts "eco: $resized clock buffer sizes changed, $left clock nets still over the limit"
+    return $left
+}
