@@ -41,3 +41,25 @@ otherwise. A dash means the figure does not exist at that stage.
      - 75,101 + 5,098 taps (after the tree)
      - 32,369
      - 02-first-route.rst
+   * - 03
+     - f231076 (RTL d1bea50)
+     - ``make signoff`` from a clean checkout: GDS and the whole sign-off run
+     - -88.3 (sign-off)
+     - -1,247 (sign-off)
+     - -16.5 (sign-off; SS -10.2)
+     - 76
+     - 0 (router); drc passes
+     - 74,698
+     - 32,369
+     - 03-first-signoff.rst
+   * - 04
+     - 0af42c1 (RTL d1bea50)
+     - repair of run 03's routed database; its sign-off run did not finish
+     - +5.2 (estimate)
+     - -
+     - +5.0 (estimate)
+     - -
+     - 1 (router)
+     - -
+     - 32,369
+     - 04-first-repair.rst
