@@ -24,6 +24,8 @@ source [file dirname [info script]]/eco_clock.tcl
 eco_clock_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
+source [file dirname [info script]]/eco_slew.tcl
+eco_slew_patch
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
