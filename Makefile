@@ -42,13 +42,13 @@ model:
 
 ci: model-test check-xprop function early check-floorplan
 
-# the whole rebuild to GDS, the repairs on sign-off's parasitics and the
+# the whole rebuild to GDS, the repair on sign-off's parasitics and the
 # sign-off run, then the project's own checks on the repaired database with
 # sign-off's parasitics of each corner; every part runs, and any failure fails
 # the target
 signoff:
 	status=0; \
 	$(MAKE) signoff-final || status=1; \
-	$(MAKE) -k checks EBP_DB=build/ebp/eco_vt/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef \
+	$(MAKE) -k checks EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef \
 		EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef || status=1; \
 	exit $$status

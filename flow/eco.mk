@@ -3,14 +3,10 @@
 EBP_ECO = $(EBP_BUILD)/eco
 EBP_PRE = build/signoff-pre
 EBP_ECO_SPEF ?= $(EBP_PRE)/parasitics
-# then a threshold-only repair on sign-off's parasitics of the repaired
-# layout, which moves no cell and no wire: the final layout
-EBP_VT = $(EBP_BUILD)/eco_vt
-EBP_MID = build/signoff-eco
 # make signoff EBP_RECORD=--record renews runs/signoff.csv from the final run
 EBP_RECORD ?=
 
-.PHONY: eco eco-vt signoff-pre signoff-eco signoff-final views routed-picture
+.PHONY: eco signoff-pre signoff-final views routed-picture
 
 # sign-off's extraction of the routed database at each corner, with the slack
 # and slew that the repair starts from; its misses are expected, so only
@@ -30,39 +26,19 @@ $(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scrip
 	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef \
 		$(EBP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco.log
 
-# sign-off's extraction of the repaired layout, for the threshold repair
-signoff-eco: $(EBP_MID)/parasitics/SS.spef
-
-$(EBP_MID)/parasitics/SS.spef $(EBP_MID)/parasitics/FF.spef &: $(EBP_ECO)/6_final.gds
-	signoff run signoff/ebp.toml -D layout=$(EBP_ECO) --only lock,parasitics,slack,electrical \
-		--out $(EBP_MID) -j $(EBP_THREADS) || true
-	test -s $(EBP_MID)/parasitics/SS.spef -a -s $(EBP_MID)/parasitics/FF.spef
-
-eco-vt: $(EBP_VT)/6_final.gds
-
-$(EBP_VT)/6_final.odb: export EBP_CORNERS = slow fast
-$(EBP_VT)/6_final.odb: $(EBP_ECO)/6_final.odb flow/scripts/eco_vt.tcl $(EBP_MID)/parasitics/SS.spef $(EBP_MID)/parasitics/FF.spef
-	mkdir -p $(EBP_VT) $(EBP_BUILD)/logs
-	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_MID)/parasitics/SS.spef \
-		EBP_SPEF_FF=$(EBP_MID)/parasitics/FF.spef $(EBP_OPENROAD) flow/scripts/eco_vt.tcl 2>&1 \
-		| tee $(EBP_BUILD)/logs/6_eco_vt.log
-
-# GDS of each repaired layout, streamed as in the final stage; the layer
-# file stays beside it
-.PRECIOUS: $(EBP_BUILD)/%/klayout.lyt
-$(EBP_BUILD)/%/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
-	mkdir -p $(@D)
+$(EBP_ECO)/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
+	mkdir -p $(EBP_ECO)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(EBP_TECH_LEF) $(EBP_LEFS) --reference-dir $(@D) --use-relative-paths
+		--lef-files $(EBP_TECH_LEF) $(EBP_LEFS) --reference-dir $(EBP_ECO) --use-relative-paths
 
-$(EBP_BUILD)/%/6_final.gds: $(EBP_BUILD)/%/6_final.odb $(EBP_BUILD)/%/klayout.lyt
-	cd $(@D) && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ebp \
+$(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt
+	cd $(EBP_ECO) && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ebp \
 		-rd in_def=6_final.def \
 		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_$*_gds.log
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_eco_gds.log
 
-# hand-off views of the final layout: abstract, netlist, parasitics, the SDC
+# hand-off views of the repaired layout: abstract, netlist, parasitics, the SDC
 # of each mode, and a timing model for each corner, written in a session with
 # that corner alone
 EBP_VIEWS = $(EBP_BUILD)/views
@@ -70,13 +46,13 @@ EBP_VIEWS = $(EBP_BUILD)/views
 views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
 
 $(EBP_VIEWS)/ebp_slow.lib: export EBP_CORNERS = slow
-$(EBP_VIEWS)/ebp_slow.lib: $(EBP_VT)/6_final.odb flow/scripts/views.tcl
+$(EBP_VIEWS)/ebp_slow.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl
 	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
 	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
 		| tee $(EBP_BUILD)/logs/views_slow.log
 
 $(EBP_VIEWS)/ebp_fast.lib: export EBP_CORNERS = fast
-$(EBP_VIEWS)/ebp_fast.lib: $(EBP_VT)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
+$(EBP_VIEWS)/ebp_fast.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
 	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
 		| tee $(EBP_BUILD)/logs/views_fast.log
 
@@ -84,15 +60,14 @@ $(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
 	mkdir -p $(EBP_VIEWS)
 	cp $< $@
 
-# the whole flow: GDS, sign-off's extraction, the repair, sign-off's
-# extraction again, the threshold repair, the views, and the complete
-# sign-off run on the final layout
-signoff-final: $(EBP_VT)/6_final.gds views
-	signoff run signoff/ebp.toml -D layout=$(EBP_VT) --out build/signoff-full -j $(EBP_THREADS) $(EBP_RECORD)
+# the whole flow: GDS, sign-off's extraction, the repair, the views, and the
+# complete sign-off run on the repaired layout
+signoff-final: $(EBP_ECO)/6_final.gds views
+	signoff run signoff/ebp.toml -D layout=$(EBP_ECO) --out build/signoff-full -j $(EBP_THREADS) $(EBP_RECORD)
 
-# layout picture of the final block, signal layers only
-routed-picture: $(EBP_VT)/routed.png
+# layout picture of the repaired block, signal layers only
+routed-picture: $(EBP_ECO)/routed.png
 
-$(EBP_VT)/routed.png: $(EBP_VT)/6_final.gds flow/scripts/routed_picture.py
+$(EBP_ECO)/routed.png: $(EBP_ECO)/6_final.gds flow/scripts/routed_picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(EBP_PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
 		-rd width=$(EBP_PICTURE_WIDTH) -r flow/scripts/routed_picture.py

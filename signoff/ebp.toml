@@ -6,11 +6,10 @@ patience = 4
 # coincides with one of clk's
 related_clocks = [["clk", "ctl_clk"]]
 
-# the layout's folder: build/ebp/eco_vt after the routed-database repair and
-# the threshold repair, the final layout; build/ebp straight from the flow
-# and build/ebp/eco after the first repair (-D layout=...)
+# the layout's folder: build/ebp/eco after the routed-database repair, the
+# final layout; build/ebp straight from the flow (-D layout=build/ebp)
 [vars]
-layout = "build/ebp/eco_vt"
+layout = "build/ebp/eco"
 
 [files]
 synth = "build/ebp/1_synth.v"
