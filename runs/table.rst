@@ -63,3 +63,36 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - 32,369
      - 04-first-repair.rst
+   * - 05
+     - 7b0a634, repair stage 487ff1b (RTL d1bea50)
+     - ``make signoff`` from a clean checkout through the routed-database repair: whole sign-off run on the repaired layout
+     - -3.8 (sign-off)
+     - -7.7 (sign-off)
+     - -4.1 (sign-off; SS +14.0)
+     - 76
+     - 1 (router and sign-off)
+     - 74,935
+     - 32,369
+     - 05-repaired-signoff.rst
+   * - 06
+     - 487ff1b with trial grids (RTL d1bea50)
+     - power grid trials: drop and global route only
+     - -70.7 to -100.5 (global route)
+     - -
+     - -
+     - 411 to 1,017
+     - -
+     - -
+     - 32,369
+     - 06-grid-trials.rst
+   * - 07
+     - 4d64221 (RTL d1bea50)
+     - threshold-only repair of run 05's layout; 21 nets left open
+     - passes (sign-off)
+     - 0
+     - -4.1 (sign-off)
+     - -
+     - 1, and 21 opens
+     - 74,935
+     - 32,369
+     - 07-threshold-repair.rst
