@@ -120,3 +120,9 @@ fakeregfile_128x64 = 1.0
 [[goal]]
 figure = "bench_rows_per_cycle"
 min = 0.8
+
+# outline fixed at the RTL freeze: the die of the 54% floorplan, height 1.25
+# times the width, may not grow
+[[goal]]
+figure = "die_area_um2"
+max = 33952
