@@ -21,7 +21,7 @@ $(EBP_PRE)/parasitics/SS.spef $(EBP_PRE)/parasitics/FF.spef &: $(EBP_BUILD)/6_fi
 eco: $(EBP_ECO)/6_final.gds
 
 $(EBP_ECO)/6_final.odb: export EBP_CORNERS = slow fast
-$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
+$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
 	mkdir -p $(EBP_ECO) $(EBP_BUILD)/logs $(EBP_REPORTS)
 	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef \
 		$(EBP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco.log
@@ -37,28 +37,6 @@ $(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt
 		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_eco_gds.log
-
-# hand-off views of the repaired layout: abstract, netlist, parasitics, the SDC
-# of each mode, and a timing model for each corner, written in a session with
-# that corner alone
-EBP_VIEWS = $(EBP_BUILD)/views
-
-views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
-
-$(EBP_VIEWS)/ebp_slow.lib: export EBP_CORNERS = slow
-$(EBP_VIEWS)/ebp_slow.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl
-	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
-	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
-		| tee $(EBP_BUILD)/logs/views_slow.log
-
-$(EBP_VIEWS)/ebp_fast.lib: export EBP_CORNERS = fast
-$(EBP_VIEWS)/ebp_fast.lib: $(EBP_ECO)/6_final.odb flow/scripts/views.tcl $(EBP_VIEWS)/ebp_slow.lib
-	set -o pipefail; EBP_IN=$< EBP_VIEWS=$(EBP_VIEWS) $(EBP_OPENROAD) flow/scripts/views.tcl 2>&1 \
-		| tee $(EBP_BUILD)/logs/views_fast.log
-
-$(EBP_VIEWS)/%.sdc: flow/sdc/%.sdc
-	mkdir -p $(EBP_VIEWS)
-	cp $< $@
 
 # the whole flow: GDS, sign-off's extraction, the repair, the views, and the
 # complete sign-off run on the repaired layout

@@ -27,10 +27,12 @@ repair_design -slew_margin 10
 source [file dirname [info script]]/eco_slew.tcl
 eco_slew_patch
 report_check_types -max_slew -max_capacitance -violators
+# with 5 ps of margin run 05 still missed setup by 3.8 ps and hold by 4.1 ps
+# once the touched nets were routed again, hence 15 and 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 
 # on extracted parasitics the resizer leaves a few hold endpoints unrepaired
 # (RSZ-0064), so each of those gets a buffer of its own ahead of the pin
@@ -51,6 +53,10 @@ foreach corner {fast slow} {
 }
 puts "eco: $patch hold buffers ahead of single pins"
 set_case_analysis 0 [get_ports scan_en]
+
+# setup misses that the resizer left get SLVT twins on their worst paths
+source [file dirname [info script]]/eco_vt.tcl
+eco_vt_repair 15
 report_corners
 
 # locked neighbours left no room for the upsized cells, so legalization may

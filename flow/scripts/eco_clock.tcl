@@ -1,13 +1,12 @@
-# clock leaves whose sinks see a slow edge get a stronger driver. The tree
-# stage hangs each memory's clock pin on the nearest register leaf after the
-# tree is built, and in run 03 two such leaves, each with long wires to two
-# cache memories or to both clock pins of the queue register file, reached
-# 79.2 ps at TT against the specification's 60 ps at registers' clock pins.
+# clock leaves whose sinks see a slow edge get a stronger driver of the same
+# threshold. In run 03 two leaves with long wires to memory clock pins
+# reached 79.2 ps at TT against the specification's 60 ps at registers'
+# clock pins.
 # The limit is judged at TT; this stage times SS, where the tree's edges are
 # 1.47 times slower (113 ps against 77 ps on the worst leaf of run 05's tree
 # estimate), so 75 ps at SS leaves about 15% of margin.
 set eco_clock_slew_limit 75.0
-set eco_clock_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco_clock_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
 
 # worst slew at the clock pins of registers, clock gates and memories on a
 # net; the tree's own buffers and its dummy loads are left out
@@ -27,19 +26,22 @@ proc eco_clock_repair {} {
     global eco_clock_slew_limit eco_clock_sizes
     set resized 0
     set left 0
-    foreach net [get_nets -hierarchical clknet_*] {
+    foreach net [concat [get_nets -hierarchical clknet_*] [get_nets -quiet memory_clock_*]] {
         set driver [get_pins -of_objects $net -filter "direction==output"]
         if {[llength $driver] != 1} continue
         set cell [get_cells -of_objects $driver]
         while {[set slew [eco_clock_leaf_slew $net]] > $eco_clock_slew_limit} {
-            set index [lsearch -exact $eco_clock_sizes [get_property $cell ref_name]]
+            set index -1
+            if {[regexp {^(BUF[^_]+)_(ASAP7_75t_S?L)$} [get_property $cell ref_name] -> base flavour]} {
+                set index [lsearch -exact $eco_clock_sizes $base]
+            }
             if {$index < 0 || $index == [llength $eco_clock_sizes] - 1} {
                 puts [format "eco: clock net %s keeps %.1f ps behind %s" [get_full_name $net] $slew \
                     [get_property $cell ref_name]]
                 incr left
                 break
             }
-            set size [lindex $eco_clock_sizes [expr {$index + 1}]]
+            set size [lindex $eco_clock_sizes [expr {$index + 1}]]_$flavour
             puts [format "eco: clock net %s at %.1f ps, %s becomes %s" [get_full_name $net] $slew \
                 [get_full_name $cell] $size]
             replace_cell $cell [lindex [get_lib_cells */$size] 0]
