@@ -4,6 +4,7 @@ CONFIG := signoff/ebp.toml
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 -include checks/checks.mk
 
 .PHONY: help ci bench mutants coverage function early model model-test times signoff
@@ -50,5 +51,6 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-final || status=1; \
 	$(MAKE) -k checks EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef \
-		EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef || status=1; \
+		EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef EBP_MODEL_VIEWS=build/ebp/views \
+		EBP_PINS_VIEWS=build/ebp/views || status=1; \
 	exit $$status

@@ -9,9 +9,10 @@ CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 CHECKS_CORNERS = ss ff
 
 .PHONY: checks checks-database check-scan check-xprop check-vt check-stall check-clocks check-utilization \
-	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner))
+	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner) check-model-$(corner)) \
+	check-model check-pins
 
-checks: check-scan check-xprop check-vt check-stall check-clocks check-utilization
+checks: check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins
 
 checks-database:
 	@test -n "$(EBP_DB)" -a -f "$(EBP_DB)" || { echo "FAIL no database: '$(EBP_DB)'"; exit 1; }
@@ -79,3 +80,30 @@ check-clocks: $(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner))
 $(foreach corner,$(CHECKS_CORNERS),check-clocks-$(corner)): check-clocks-%: checks-database
 	set -o pipefail; EBP_DB=$(EBP_DB) EBP_SDC=$(EBP_SDC) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
 		EBP_CLOCK_MATCH=$(EBP_CLOCK_MATCH) $(CHECKS_OPENROAD) checks/clocks.tcl | tee $(CHECKS_OUT)/clocks_$*.log | $(checks_filter)
+
+# port timing of the Liberty models in a top of their own against flat timing
+# of the database with its parasitics, at both corners; the two must agree
+# within the tolerance (ps)
+EBP_MODEL_VIEWS ?= views
+EBP_MODEL_TOLERANCE = 3
+CHECKS_STA = sta -no_init -no_splash -threads 4 -exit
+checks_model = $(EBP_MODEL_VIEWS)/ebp_$(subst ss,slow,$(subst ff,fast,$(1))).lib
+
+check-model: $(foreach corner,$(CHECKS_CORNERS),check-model-$(corner))
+
+$(foreach corner,$(CHECKS_CORNERS),check-model-$(corner)): check-model-%: checks-database
+	set -o pipefail; EBP_SIDE=flat EBP_DB=$(EBP_DB) EBP_SDC=$(EBP_SDC) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+		EBP_FLAT=$(CHECKS_OUT)/model_$*_flat.txt EBP_TOP=$(CHECKS_OUT)/model_top_$*.v \
+		$(CHECKS_OPENROAD) checks/model_check.tcl | tee $(CHECKS_OUT)/model_$*_flat.log | $(checks_filter)
+	set -o pipefail; EBP_SIDE=model EBP_CORNER=$* EBP_MODEL=$(call checks_model,$*) \
+		EBP_SDC=$(EBP_MODEL_VIEWS)/ebp_func.sdc EBP_FLAT=$(CHECKS_OUT)/model_$*_flat.txt \
+		EBP_TOP=$(CHECKS_OUT)/model_top_$*.v EBP_TOLERANCE=$(EBP_MODEL_TOLERANCE) \
+		$(CHECKS_STA) checks/model_check.tcl | tee $(CHECKS_OUT)/model_$*.log | $(checks_filter)
+
+# pin order files of both neighbours against the abstract
+EBP_PINS_VIEWS ?= views
+
+check-pins:
+	mkdir -p $(CHECKS_OUT)
+	set -o pipefail; tclsh checks/pin_lef.tcl $(EBP_PINS_VIEWS)/ebp.lef $(EBP_TECH_LEF) $(EBP_PINS_VIEWS)/ebp_west.pins \
+		$(EBP_PINS_VIEWS)/ebp_east.pins | tee $(CHECKS_OUT)/pins.log
