@@ -71,21 +71,141 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the 16 chains are stitched after placement"
 
-# bumps on a staggered 40 um pitch over each rail's own M9 straps, every
-# point inside the core: VDD at (10 + 40i, 20 + 40j), VSS at (30 + 40i, 40 + 40j)
+# the chip's 16 um bump pads every 40 um per rail, fed into the M9 straps
+# of each pad's own rail that run under it; see Power in the integration notes
 [power]
 workload = "test=workload"
+# written by tools/bump_sources.py
 sources.VDD = [
-    ["M9", 10.0, 20.0], ["M9", 50.0, 20.0], ["M9", 90.0, 20.0], ["M9", 130.0, 20.0],
-    ["M9", 10.0, 60.0], ["M9", 50.0, 60.0], ["M9", 90.0, 60.0], ["M9", 130.0, 60.0],
-    ["M9", 10.0, 100.0], ["M9", 50.0, 100.0], ["M9", 90.0, 100.0], ["M9", 130.0, 100.0],
-    ["M9", 10.0, 140.0], ["M9", 50.0, 140.0], ["M9", 90.0, 140.0], ["M9", 130.0, 140.0],
-    ["M9", 10.0, 180.0], ["M9", 50.0, 180.0], ["M9", 90.0, 180.0], ["M9", 130.0, 180.0],
+    ["M9", 5.00, 14.00], ["M9", 5.00, 18.00], ["M9", 5.00, 22.00], ["M9", 5.00, 26.00],
+    ["M9", 10.00, 14.00], ["M9", 10.00, 18.00], ["M9", 10.00, 22.00], ["M9", 10.00, 26.00],
+    ["M9", 15.00, 14.00], ["M9", 15.00, 18.00], ["M9", 15.00, 22.00], ["M9", 15.00, 26.00],
+    ["M9", 5.00, 54.00], ["M9", 5.00, 58.00], ["M9", 5.00, 62.00], ["M9", 5.00, 66.00],
+    ["M9", 10.00, 54.00], ["M9", 10.00, 58.00], ["M9", 10.00, 62.00], ["M9", 10.00, 66.00],
+    ["M9", 15.00, 54.00], ["M9", 15.00, 58.00], ["M9", 15.00, 62.00], ["M9", 15.00, 66.00],
+    ["M9", 5.00, 94.00], ["M9", 5.00, 98.00], ["M9", 5.00, 102.00], ["M9", 5.00, 106.00],
+    ["M9", 10.00, 94.00], ["M9", 10.00, 98.00], ["M9", 10.00, 102.00], ["M9", 10.00, 106.00],
+    ["M9", 15.00, 94.00], ["M9", 15.00, 98.00], ["M9", 15.00, 102.00], ["M9", 15.00, 106.00],
+    ["M9", 5.00, 134.00], ["M9", 5.00, 138.00], ["M9", 5.00, 142.00], ["M9", 5.00, 146.00],
+    ["M9", 10.00, 134.00], ["M9", 10.00, 138.00], ["M9", 10.00, 142.00], ["M9", 10.00, 146.00],
+    ["M9", 15.00, 134.00], ["M9", 15.00, 138.00], ["M9", 15.00, 142.00], ["M9", 15.00, 146.00],
+    ["M9", 5.00, 174.00], ["M9", 5.00, 178.00], ["M9", 5.00, 182.00], ["M9", 5.00, 186.00],
+    ["M9", 10.00, 174.00], ["M9", 10.00, 178.00], ["M9", 10.00, 182.00], ["M9", 10.00, 186.00],
+    ["M9", 15.00, 174.00], ["M9", 15.00, 178.00], ["M9", 15.00, 182.00], ["M9", 15.00, 186.00],
+    ["M9", 45.00, 14.00], ["M9", 45.00, 18.00], ["M9", 45.00, 22.00], ["M9", 45.00, 26.00],
+    ["M9", 50.00, 14.00], ["M9", 50.00, 18.00], ["M9", 50.00, 22.00], ["M9", 50.00, 26.00],
+    ["M9", 55.00, 14.00], ["M9", 55.00, 18.00], ["M9", 55.00, 22.00], ["M9", 55.00, 26.00],
+    ["M9", 45.00, 54.00], ["M9", 45.00, 58.00], ["M9", 45.00, 62.00], ["M9", 45.00, 66.00],
+    ["M9", 50.00, 54.00], ["M9", 50.00, 58.00], ["M9", 50.00, 62.00], ["M9", 50.00, 66.00],
+    ["M9", 55.00, 54.00], ["M9", 55.00, 58.00], ["M9", 55.00, 62.00], ["M9", 55.00, 66.00],
+    ["M9", 45.00, 94.00], ["M9", 45.00, 98.00], ["M9", 45.00, 102.00], ["M9", 45.00, 106.00],
+    ["M9", 50.00, 94.00], ["M9", 50.00, 98.00], ["M9", 50.00, 102.00], ["M9", 50.00, 106.00],
+    ["M9", 55.00, 94.00], ["M9", 55.00, 98.00], ["M9", 55.00, 102.00], ["M9", 55.00, 106.00],
+    ["M9", 45.00, 134.00], ["M9", 45.00, 138.00], ["M9", 45.00, 142.00], ["M9", 45.00, 146.00],
+    ["M9", 50.00, 134.00], ["M9", 50.00, 138.00], ["M9", 50.00, 142.00], ["M9", 50.00, 146.00],
+    ["M9", 55.00, 134.00], ["M9", 55.00, 138.00], ["M9", 55.00, 142.00], ["M9", 55.00, 146.00],
+    ["M9", 45.00, 174.00], ["M9", 45.00, 178.00], ["M9", 45.00, 182.00], ["M9", 45.00, 186.00],
+    ["M9", 50.00, 174.00], ["M9", 50.00, 178.00], ["M9", 50.00, 182.00], ["M9", 50.00, 186.00],
+    ["M9", 55.00, 174.00], ["M9", 55.00, 178.00], ["M9", 55.00, 182.00], ["M9", 55.00, 186.00],
+    ["M9", 85.00, 14.00], ["M9", 85.00, 18.00], ["M9", 85.00, 22.00], ["M9", 85.00, 26.00],
+    ["M9", 90.00, 14.00], ["M9", 90.00, 18.00], ["M9", 90.00, 22.00], ["M9", 90.00, 26.00],
+    ["M9", 95.00, 14.00], ["M9", 95.00, 18.00], ["M9", 95.00, 22.00], ["M9", 95.00, 26.00],
+    ["M9", 85.00, 54.00], ["M9", 85.00, 58.00], ["M9", 85.00, 62.00], ["M9", 85.00, 66.00],
+    ["M9", 90.00, 54.00], ["M9", 90.00, 58.00], ["M9", 90.00, 62.00], ["M9", 90.00, 66.00],
+    ["M9", 95.00, 54.00], ["M9", 95.00, 58.00], ["M9", 95.00, 62.00], ["M9", 95.00, 66.00],
+    ["M9", 85.00, 94.00], ["M9", 85.00, 98.00], ["M9", 85.00, 102.00], ["M9", 85.00, 106.00],
+    ["M9", 90.00, 94.00], ["M9", 90.00, 98.00], ["M9", 90.00, 102.00], ["M9", 90.00, 106.00],
+    ["M9", 95.00, 94.00], ["M9", 95.00, 98.00], ["M9", 95.00, 102.00], ["M9", 95.00, 106.00],
+    ["M9", 85.00, 134.00], ["M9", 85.00, 138.00], ["M9", 85.00, 142.00], ["M9", 85.00, 146.00],
+    ["M9", 90.00, 134.00], ["M9", 90.00, 138.00], ["M9", 90.00, 142.00], ["M9", 90.00, 146.00],
+    ["M9", 95.00, 134.00], ["M9", 95.00, 138.00], ["M9", 95.00, 142.00], ["M9", 95.00, 146.00],
+    ["M9", 85.00, 174.00], ["M9", 85.00, 178.00], ["M9", 85.00, 182.00], ["M9", 85.00, 186.00],
+    ["M9", 90.00, 174.00], ["M9", 90.00, 178.00], ["M9", 90.00, 182.00], ["M9", 90.00, 186.00],
+    ["M9", 95.00, 174.00], ["M9", 95.00, 178.00], ["M9", 95.00, 182.00], ["M9", 95.00, 186.00],
+    ["M9", 125.00, 14.00], ["M9", 125.00, 18.00], ["M9", 125.00, 22.00], ["M9", 125.00, 26.00],
+    ["M9", 130.00, 14.00], ["M9", 130.00, 18.00], ["M9", 130.00, 22.00], ["M9", 130.00, 26.00],
+    ["M9", 135.00, 14.00], ["M9", 135.00, 18.00], ["M9", 135.00, 22.00], ["M9", 135.00, 26.00],
+    ["M9", 125.00, 54.00], ["M9", 125.00, 58.00], ["M9", 125.00, 62.00], ["M9", 125.00, 66.00],
+    ["M9", 130.00, 54.00], ["M9", 130.00, 58.00], ["M9", 130.00, 62.00], ["M9", 130.00, 66.00],
+    ["M9", 135.00, 54.00], ["M9", 135.00, 58.00], ["M9", 135.00, 62.00], ["M9", 135.00, 66.00],
+    ["M9", 125.00, 94.00], ["M9", 125.00, 98.00], ["M9", 125.00, 102.00], ["M9", 125.00, 106.00],
+    ["M9", 130.00, 94.00], ["M9", 130.00, 98.00], ["M9", 130.00, 102.00], ["M9", 130.00, 106.00],
+    ["M9", 135.00, 94.00], ["M9", 135.00, 98.00], ["M9", 135.00, 102.00], ["M9", 135.00, 106.00],
+    ["M9", 125.00, 134.00], ["M9", 125.00, 138.00], ["M9", 125.00, 142.00], ["M9", 125.00, 146.00],
+    ["M9", 130.00, 134.00], ["M9", 130.00, 138.00], ["M9", 130.00, 142.00], ["M9", 130.00, 146.00],
+    ["M9", 135.00, 134.00], ["M9", 135.00, 138.00], ["M9", 135.00, 142.00], ["M9", 135.00, 146.00],
+    ["M9", 125.00, 174.00], ["M9", 125.00, 178.00], ["M9", 125.00, 182.00], ["M9", 125.00, 186.00],
+    ["M9", 130.00, 174.00], ["M9", 130.00, 178.00], ["M9", 130.00, 182.00], ["M9", 130.00, 186.00],
+    ["M9", 135.00, 174.00], ["M9", 135.00, 178.00], ["M9", 135.00, 182.00], ["M9", 135.00, 186.00],
 ]
 sources.VSS = [
-    ["M9", 30.0, 40.0], ["M9", 70.0, 40.0], ["M9", 110.0, 40.0], ["M9", 150.0, 40.0],
-    ["M9", 30.0, 80.0], ["M9", 70.0, 80.0], ["M9", 110.0, 80.0], ["M9", 150.0, 80.0],
-    ["M9", 30.0, 120.0], ["M9", 70.0, 120.0], ["M9", 110.0, 120.0], ["M9", 150.0, 120.0],
-    ["M9", 30.0, 160.0], ["M9", 70.0, 160.0], ["M9", 110.0, 160.0], ["M9", 150.0, 160.0],
-    ["M9", 30.0, 200.0], ["M9", 70.0, 200.0], ["M9", 110.0, 200.0], ["M9", 150.0, 200.0],
+    ["M9", 27.50, 6.00], ["M9", 32.50, 6.00], ["M9", 27.50, 34.00], ["M9", 27.50, 38.00],
+    ["M9", 27.50, 42.00], ["M9", 27.50, 46.00], ["M9", 32.50, 34.00], ["M9", 32.50, 38.00],
+    ["M9", 32.50, 42.00], ["M9", 32.50, 46.00], ["M9", 27.50, 74.00], ["M9", 27.50, 78.00],
+    ["M9", 27.50, 82.00], ["M9", 27.50, 86.00], ["M9", 32.50, 74.00], ["M9", 32.50, 78.00],
+    ["M9", 32.50, 82.00], ["M9", 32.50, 86.00], ["M9", 27.50, 114.00], ["M9", 27.50, 118.00],
+    ["M9", 27.50, 122.00], ["M9", 27.50, 126.00], ["M9", 32.50, 114.00], ["M9", 32.50, 118.00],
+    ["M9", 32.50, 122.00], ["M9", 32.50, 126.00], ["M9", 27.50, 154.00], ["M9", 27.50, 158.00],
+    ["M9", 27.50, 162.00], ["M9", 27.50, 166.00], ["M9", 32.50, 154.00], ["M9", 32.50, 158.00],
+    ["M9", 32.50, 162.00], ["M9", 32.50, 166.00], ["M9", 27.50, 194.00], ["M9", 27.50, 198.00],
+    ["M9", 27.50, 202.00], ["M9", 32.50, 194.00], ["M9", 32.50, 198.00], ["M9", 32.50, 202.00],
+    ["M9", 67.50, 6.00], ["M9", 72.50, 6.00], ["M9", 67.50, 34.00], ["M9", 67.50, 38.00],
+    ["M9", 67.50, 42.00], ["M9", 67.50, 46.00], ["M9", 72.50, 34.00], ["M9", 72.50, 38.00],
+    ["M9", 72.50, 42.00], ["M9", 72.50, 46.00], ["M9", 67.50, 74.00], ["M9", 67.50, 78.00],
+    ["M9", 67.50, 82.00], ["M9", 67.50, 86.00], ["M9", 72.50, 74.00], ["M9", 72.50, 78.00],
+    ["M9", 72.50, 82.00], ["M9", 72.50, 86.00], ["M9", 67.50, 114.00], ["M9", 67.50, 118.00],
+    ["M9", 67.50, 122.00], ["M9", 67.50, 126.00], ["M9", 72.50, 114.00], ["M9", 72.50, 118.00],
+    ["M9", 72.50, 122.00], ["M9", 72.50, 126.00], ["M9", 67.50, 154.00], ["M9", 67.50, 158.00],
+    ["M9", 67.50, 162.00], ["M9", 67.50, 166.00], ["M9", 72.50, 154.00], ["M9", 72.50, 158.00],
+    ["M9", 72.50, 162.00], ["M9", 72.50, 166.00], ["M9", 67.50, 194.00], ["M9", 67.50, 198.00],
+    ["M9", 67.50, 202.00], ["M9", 72.50, 194.00], ["M9", 72.50, 198.00], ["M9", 72.50, 202.00],
+    ["M9", 107.50, 6.00], ["M9", 112.50, 6.00], ["M9", 107.50, 34.00], ["M9", 107.50, 38.00],
+    ["M9", 107.50, 42.00], ["M9", 107.50, 46.00], ["M9", 112.50, 34.00], ["M9", 112.50, 38.00],
+    ["M9", 112.50, 42.00], ["M9", 112.50, 46.00], ["M9", 107.50, 74.00], ["M9", 107.50, 78.00],
+    ["M9", 107.50, 82.00], ["M9", 107.50, 86.00], ["M9", 112.50, 74.00], ["M9", 112.50, 78.00],
+    ["M9", 112.50, 82.00], ["M9", 112.50, 86.00], ["M9", 107.50, 114.00], ["M9", 107.50, 118.00],
+    ["M9", 107.50, 122.00], ["M9", 107.50, 126.00], ["M9", 112.50, 114.00], ["M9", 112.50, 118.00],
+    ["M9", 112.50, 122.00], ["M9", 112.50, 126.00], ["M9", 107.50, 154.00], ["M9", 107.50, 158.00],
+    ["M9", 107.50, 162.00], ["M9", 107.50, 166.00], ["M9", 112.50, 154.00], ["M9", 112.50, 158.00],
+    ["M9", 112.50, 162.00], ["M9", 112.50, 166.00], ["M9", 107.50, 194.00], ["M9", 107.50, 198.00],
+    ["M9", 107.50, 202.00], ["M9", 112.50, 194.00], ["M9", 112.50, 198.00], ["M9", 112.50, 202.00],
+    ["M9", 147.50, 6.00], ["M9", 152.50, 6.00], ["M9", 147.50, 34.00], ["M9", 147.50, 38.00],
+    ["M9", 147.50, 42.00], ["M9", 147.50, 46.00], ["M9", 152.50, 34.00], ["M9", 152.50, 38.00],
+    ["M9", 152.50, 42.00], ["M9", 152.50, 46.00], ["M9", 147.50, 74.00], ["M9", 147.50, 78.00],
+    ["M9", 147.50, 82.00], ["M9", 147.50, 86.00], ["M9", 152.50, 74.00], ["M9", 152.50, 78.00],
+    ["M9", 152.50, 82.00], ["M9", 152.50, 86.00], ["M9", 147.50, 114.00], ["M9", 147.50, 118.00],
+    ["M9", 147.50, 122.00], ["M9", 147.50, 126.00], ["M9", 152.50, 114.00], ["M9", 152.50, 118.00],
+    ["M9", 152.50, 122.00], ["M9", 152.50, 126.00], ["M9", 147.50, 154.00], ["M9", 147.50, 158.00],
+    ["M9", 147.50, 162.00], ["M9", 147.50, 166.00], ["M9", 152.50, 154.00], ["M9", 152.50, 158.00],
+    ["M9", 152.50, 162.00], ["M9", 152.50, 166.00], ["M9", 147.50, 194.00], ["M9", 147.50, 198.00],
+    ["M9", 147.50, 202.00], ["M9", 152.50, 194.00], ["M9", 152.50, 198.00], ["M9", 152.50, 202.00],
 ]
+
+# hand-off views: the committed text views against the ones just built
+[[rebuilt]]
+committed = "views/ebp.lef"
+built = "build/ebp/views/ebp.lef"
+
+[[rebuilt]]
+committed = "views/ebp_slow.lib"
+built = "build/ebp/views/ebp_slow.lib"
+
+[[rebuilt]]
+committed = "views/ebp_fast.lib"
+built = "build/ebp/views/ebp_fast.lib"
+
+[[rebuilt]]
+committed = "views/ebp_func.sdc"
+built = "build/ebp/views/ebp_func.sdc"
+
+[[rebuilt]]
+committed = "views/ebp_shift.sdc"
+built = "build/ebp/views/ebp_shift.sdc"
+
+[[rebuilt]]
+committed = "views/ebp_west.pins"
+built = "build/ebp/views/ebp_west.pins"
+
+[[rebuilt]]
+committed = "views/ebp_east.pins"
+built = "build/ebp/views/ebp_east.pins"
