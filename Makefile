@@ -7,7 +7,7 @@ include flow/eco.mk
 include flow/views.mk
 -include checks/checks.mk
 
-.PHONY: help ci bench mutants coverage function early model model-test times signoff
+.PHONY: help ci bench mutants coverage function early model model-test times signoff hold-report
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -54,3 +54,12 @@ signoff:
 		EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef EBP_MODEL_VIEWS=build/ebp/views \
 		EBP_PINS_VIEWS=build/ebp/views || status=1; \
 	exit $$status
+
+# hold buffers by the kind of endpoint that they serve, on the tree stage's
+# database or, with EBP_SPEF_SS and EBP_SPEF_FF, on a routed one
+EBP_HOLD_DB ?= build/ebp/4_cts.odb
+
+hold-report:
+	mkdir -p build
+	set -o pipefail; EBP_IN=$(EBP_HOLD_DB) EBP_CORNERS="slow fast" $(EBP_OPENROAD) flow/scripts/hold_report.tcl \
+		| tee build/hold_report.log

@@ -26,15 +26,44 @@ if {![llength $memory_pins]} {
     error "no memory clock pin was found on a clock net"
 }
 
-# clock trees in LVT; the band's partial blockage would push its
-# registers' leaf buffers out of the band
+# clock trees in SLVT, whose buffers are a fifth faster than LVT at the slow
+# corner; the band's partial blockage would push its registers' leaf
+# buffers out of the band
 estimate_parasitics -placement
 set lifted [lift_blockages]
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -balance_levels -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable -apply_ndr none
 restore_blockages $lifted
 set_propagated_clock [all_clocks]
+
+# the port's own driver is weak and the tree's roots sit near the die's
+# centre, so a strong buffer at the pin drives the trunk
+proc insert_clock_buffer {net master name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+set box [[$block findBTerm clk] getBBox]
+set port [$block findNet clk]
+set loads {}
+foreach pin [$port getITerms] {
+    if {[$pin isInputSignal]} {
+        lappend loads $pin
+    }
+}
+set trunk [insert_clock_buffer $port BUFx16f_ASAP7_75t_SL clk_root [$box xMin] \
+    [expr {[$box yMin] - [ord::microns_to_dbu 4.0]}]]
+foreach pin $loads {
+    $pin disconnect
+    $pin connect $trunk
+}
 
 # leaf nets of a tree: outputs of buffers reached from the root through
 # buffers alone, which drive flip-flops rather than clock gates
@@ -64,26 +93,110 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# each memory clock pin joins the nearest leaf of its own tree
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc parent_net {net} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
+# each memory pin gets a buffer of its own beside it, on the net that feeds
+# its nearest register leaf, so that it sees the edge as early as those
+# registers do rather than at the end of a long leaf wire
+set count 0
 foreach {pin root} $memory_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance inf
     foreach net [leaf_nets $root] {
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+        lassign [[[driver_of $net] getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] \
-        [[$pin getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+    set source [parent_net $best]
+    if {$source eq ""} {
+        error "no net above [$best getName]"
+    }
+    set leaf [insert_clock_buffer $source BUFx8_ASAP7_75t_SL memory_clock_[incr count] \
+        [expr {$pin_x - [ord::microns_to_dbu 3.0]}] $pin_y]
+    $pin connect $leaf
+    puts [format "%s/%s on a buffer from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$source getName]]
 }
+
+# the input ports' first registers see their data at the mean arrival with
+# no minimum delay, so a leaf that clocks mostly such registers moves up one
+# level and clocks them about one buffer early, which saves their hold buffers
+
+# registers fed from an input port through at most two cells
+proc input_registers {} {
+    set registers {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [[$port getNet] getSigType] eq "CLOCK"} continue
+        set front [list [$port getNet]]
+        for {set depth 0} {$depth < 3} {incr depth} {
+            set next {}
+            foreach net $front {
+                foreach pin [$net getITerms] {
+                    if {![$pin isInputSignal]} continue
+                    set inst [$pin getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        if {[[$pin getMTerm] getName] eq "D"} {
+                            dict set registers [$inst getName] 1
+                        }
+                    } elseif {![[$inst getMaster] isBlock]} {
+                        set output [$inst getFirstOutput]
+                        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    return $registers
+}
+
+# leaves up one level
+set inputs [input_registers]
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet* [$net getName]]} continue
+    set sinks 0
+    set fed 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        incr sinks
+        if {[dict exists $inputs [$inst getName]]} {
+            incr fed
+        }
+    }
+    if {!$sinks || 2 * $fed < $sinks} continue
+    set driver [driver_of $net]
+    set upper [parent_net [parent_net $net]]
+    if {$upper eq ""} continue
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $upper
+    incr moved
+}
+puts "input registers: [dict size $inputs], leaves moved up: $moved"
+legalize
 estimate_parasitics -placement
 
 write_stage

@@ -65,7 +65,7 @@ while {$gap > 15.0} {
         error "delay buffers no longer shorten the gap between the clocks"
     }
     set step [expr {($previous - $gap) / $count}]
-    set count [expr {max(1, int($gap / (1.15 * $step)))}]
+    set count [expr {max(1, int($gap / (1.5 * $step)))}]
 }
 if {$gap < -15.0} {
     error [format "the control clock is %.1f ps later than the core clock" [expr {-$gap}]]

@@ -24,9 +24,26 @@ source $::env(EBP_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
+# estimates calibrated to sign-off's extraction of run 05's routed database
+# on its 50 worst setup paths: the global route's layer values read 25 ps
+# optimistic and the placement's wire values 82 ps, so the first are raised
+# by 10% in resistance and 5% in capacitance and the second by 43% and 22%
+foreach {layer resistance capacitance} {
+    M1 7.04175E-02 1e-10
+    M2 4.62311E-02 1.84542E-01
+    M3 3.63251E-02 1.53955E-01
+    M4 2.03083E-02 1.89434E-01
+    M5 1.93005E-02 1.71593E-01
+    M6 1.18619E-02 1.76146E-01
+    M7 1.25311E-02 1.47030E-01
+} {
+    set_layer_rc -layer $layer -resistance [expr {1.10 * $resistance}] -capacitance [expr {1.05 * $capacitance}]
+}
+set_wire_rc -signal -resistance [expr {1.43 * 3.23151E-02}] -capacitance [expr {1.22 * 1.73323E-01}]
+
 # the tree's wires run on M5 and up, whose resistance is a third of the
 # platform's default estimate
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -resistance 1.93005E-02 -capacitance 1.71593E-01
 set_dont_use $::env(EBP_DONT_USE)
 
 # signals on M1 to M7 (the router starts from M2), clocks from M4; M8 and M9
