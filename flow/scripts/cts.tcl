@@ -136,66 +136,6 @@ foreach {pin root} $memory_pins {
     puts [format "%s/%s on a buffer from %s" [[$pin getInst] getName] [[$pin getMTerm] getName] [$source getName]]
 }
 
-# the input ports' first registers see their data at the mean arrival with
-# no minimum delay, so a leaf that clocks mostly such registers moves up one
-# level and clocks them about one buffer early, which saves their hold buffers
-
-# registers fed from an input port through at most two cells
-proc input_registers {} {
-    set registers {}
-    foreach port [[ord::get_db_block] getBTerms] {
-        if {[$port getIoType] ne "INPUT" || [[$port getNet] getSigType] eq "CLOCK"} continue
-        set front [list [$port getNet]]
-        for {set depth 0} {$depth < 3} {incr depth} {
-            set next {}
-            foreach net $front {
-                foreach pin [$net getITerms] {
-                    if {![$pin isInputSignal]} continue
-                    set inst [$pin getInst]
-                    if {[[$inst getMaster] isSequential]} {
-                        if {[[$pin getMTerm] getName] eq "D"} {
-                            dict set registers [$inst getName] 1
-                        }
-                    } elseif {![[$inst getMaster] isBlock]} {
-                        set output [$inst getFirstOutput]
-                        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-            set front $next
-        }
-    }
-    return $registers
-}
-
-# leaves up one level
-set inputs [input_registers]
-set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match clknet* [$net getName]]} continue
-    set sinks 0
-    set fed 0
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} continue
-        set inst [$pin getInst]
-        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
-        incr sinks
-        if {[dict exists $inputs [$inst getName]]} {
-            incr fed
-        }
-    }
-    if {!$sinks || 2 * $fed < $sinks} continue
-    set driver [driver_of $net]
-    set upper [parent_net [parent_net $net]]
-    if {$upper eq ""} continue
-    set input [[$driver getInst] findITerm A]
-    $input disconnect
-    $input connect $upper
-    incr moved
-}
-puts "input registers: [dict size $inputs], leaves moved up: $moved"
 legalize
 estimate_parasitics -placement
 
