@@ -45,7 +45,10 @@ if {$corner eq "slow" && $mode eq "func"} {
     write_verilog $views/ebp.v
 
     # the kit has one set of extraction rules, so one extraction serves both
-    # corners
+    # corners; the cut resistances are sign-off's, as in the routing stage
+    foreach {layer resistance} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $resistance
+    }
     extract_parasitics -ext_model_file $::env(EBP_PLATFORM)/rcx_patterns.rules
     write_spef $views/ebp_SS.spef
     file copy -force $views/ebp_SS.spef $views/ebp_FF.spef
