@@ -200,6 +200,161 @@ beat), row order within a bag, the 24-bit range at the INT8 extremes, the
 three-beat packing, the throughput arithmetic, the 32-lane case, the outline
 and pin counts, the macro path budgets, the stall fan-out, the pass-through
 budget and the paths between ``clk`` and ``ctl_clk``. It did not judge the
-IR drop or the SLVT cap. The power grid, the bump pattern and the Vt plan
-were written into the specification afterwards and have not been reviewed
-yet.
+IR drop or the SLVT cap.
+
+Closure review
+--------------
+
+Run 05, the first complete ``make signoff``, was read for the causes behind
+its misses (items C1 to C7). The changed parts of the specification (Clock
+tree, Vt plan, Timing estimates and Power grid) were then given, with the
+requirements alone, to one reader who had no part in them, who reported
+items D1 to D9 with their failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - The clock tree used stock settings: 402.4 ps of mean insertion at SS
+       and 80.8 ps of skew, so the 5% derate on the unshared clock path cost
+       every path at SS and FF.
+     - serious
+     - SLVT tree buffers, a ``BUFx16f`` at the pin, and a buffer of its own
+       for each memory clock pin (Clock tree in the specification).
+     - run 08 trials, ``make check-clocks`` in run 09
+     - run 09
+   * - C2
+     - About 9,600 hold buffers: 3,650 on input ports, 2,960 on macro
+       inputs and 2,222 on scan inputs (run 08).
+     - serious
+     - The memories' clock pins no longer hang at the end of register
+       leaves. Moving the input ports' leaves earlier was tried and taken
+       back (D2), and reordering the chains saved 7% for 47% more scan
+       wiring and was not adopted.
+     - ``make hold-report`` in run 09
+     - run 09
+   * - C3
+     - Static drop 7.19% and 7.54%, worst at the queue register file, with
+       a grid laid before the current was known.
+     - serious
+     - M8 and M9 as a dense mesh under a stated pad model, the register
+       file's M5 straps five times denser, source points from the pad model
+       (Power grid in the specification, Power in the integration notes).
+     - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, run 09
+     - run 09
+   * - C4
+     - Setup read +12.6 ps at placement, -46.6 ps at global route and
+       -88.3 ps at sign-off, and the flow's own extraction +94.7 ps against
+       sign-off's -92.2 ps.
+     - serious
+     - Estimates calibrated to sign-off's extraction on the 50 worst paths,
+       sign-off's cut resistances in the flow's extraction, one SPEF read
+       into each corner, SLVT swaps in the repair stage, larger repair
+       margins. The worst path's slow edges are sizing, so the RTL stays.
+     - run 08 trials, run 09
+     - run 09
+   * - C5
+     - Run 07's record blamed the SLVT pin shapes for 21 open nets, which
+       are identical to LVT's.
+     - minor
+     - The incremental global route deleted the swapped cells' wires. Plain
+       master swaps keep them, and the record is corrected.
+     - sign-off ``lvs`` and ``parasitics`` on the trial layout
+     - passed
+   * - C6
+     - The README named a threshold-only stage that the flow no longer had.
+     - minor
+     - The README describes the committed flow, with a run and commit for
+       every figure.
+     - reading
+     - done
+   * - C7
+     - 76 global-route overflows, all at the south edge beside the AXI4 read
+       data pins and their hold buffers, and one marker beside
+       ``cache[0].memory.ram`` after the repair.
+     - minor
+     - Fewer hold buffers at the south edge (C2). The marker was not
+       analysed further.
+     - run 09's global route and router
+     - run 09
+   * - D1
+     - The tree was chosen on placement estimates whose skew was 52.0 ps
+       where the extracted layout read 80.8 ps, so the candidates' small
+       differences are within the estimate's error.
+     - serious
+     - The tree's figures are taken from sign-off's parasitics after
+       routing, and the routed-database repair fixes hold on them.
+     - ``make check-clocks`` and sign-off in run 09
+     - run 09
+   * - D2
+     - Registers moved one level early launch one buffer early as well, so
+       the hold that they gain at the ports is lost on paths with no logic
+       after them (pass-through stage 1 to stage 2).
+     - serious
+     - The move was taken out of the flow.
+     - trial on run 05's placement
+     - done
+   * - D3
+     - A memory could take its clock from a gated or moved leaf.
+     - minor
+     - Memories take only leaves reached from the root through buffers, so
+       never a gated one, and no leaf is moved.
+     - ``make check-clocks`` (macro insertion) in run 09
+     - run 09
+   * - D4
+     - Lane gates drive one level and the AXI4 input register's gate
+       three, so padding only at the register tree's root leaves the lane
+       registers early.
+     - minor
+     - The tree builder pads the gate tree's shorter branches too (three
+       delay buffers on a lane's path in run 05's tree). The padding and
+       its cost are in the Clock tree section.
+     - ``make check-clocks`` skew in run 09
+     - run 09
+   * - D5
+     - ``ctl_clk`` is matched at SS only, and the two trees share no path.
+     - minor
+     - The check compares the means at SS and FF, and the inter-clock
+       uncertainty carries the chip's 20 ps. The chain is LVT while the
+       tree is SLVT, so the FF difference is reported, not assumed.
+     - ``make check-clocks`` at SS and FF in run 09
+     - run 09
+   * - D6
+     - The clock slew limit was stated at the typical corner only.
+     - minor
+     - The limit of 60 ps is the specification's and sign-off judges it at
+       TT. The tree stage and the repair build to 75 ps at SS.
+     - sign-off ``clocks``
+     - run 09
+   * - D7
+     - The SLVT share has no stated denominator.
+     - minor
+     - ``make check-vt`` counts every cell with a signal pin (fill, taps
+       and macros aside) on the final netlist.
+     - ``make check-vt``
+     - run 09
+   * - D8
+     - The wire values fitted to setup also serve hold repair, where larger
+       values hide short paths.
+     - minor
+     - Hold is repaired again on sign-off's parasitics of the routed
+       database with a 10 ps margin.
+     - sign-off ``slack`` hold at FF in run 09
+     - run 09
+   * - D9
+     - The drop analysis counts each macro at its Liberty power plus the
+       specification's figure (6.84 mW for the register file against
+       1.0 mW).
+     - minor
+     - Sign-off adds the two, so the drop figures are pessimistic for the
+       macros. The grid meets 3% with that count.
+     - sign-off ``ir``
+     - open, noted in the integration notes
+

@@ -706,12 +706,73 @@ The chip may deliver the two clocks with up to 20 ps of skew between the
 to the uncertainty of every path between the two clocks, in both directions,
 so those paths have 48 ps of setup and 28 ps of hold uncertainty.
 
-The clock tree step builds both trees with the macros' clock pins on the
-``clk`` tree and the clock gates' branches balanced. The ``ctl_clk`` tree is
-balanced to the mean insertion delay of the ``clk`` tree within 30 ps,
-because the domains exchange single-cycle paths. Clock pin slew stays within
-the sign-off limit of 60 ps at the typical corner, and the tree is built to
-meet it at SS.
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the north edge. A ``BUFx16f`` SLVT buffer
+4 um inside the pin drives the trunk, because the port's own driver
+(``BUFx4`` RVT in the SDC) loses about 50 ps on the wire to the tree's roots
+near the die's centre. Below it the tree builder makes two trees, both of
+SLVT buffers (``BUFx12`` inner, ``BUFx8`` and ``BUFx4`` leaves, sink
+clustering on), which are about a fifth faster than LVT at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Structure
+   * - register tree
+     - 6,196 ungated flip-flops
+     - H-tree of seven levels over the core, leaves of up to 24 flip-flops
+   * - gate tree
+     - 257 clock gates
+     - H-tree to the gates, then each gate's own tree (one level for a lane's
+       8 or 24 registers, three for the 518 registers of the AXI4 input
+       register along the south edge)
+
+The builder balances the two trees with delay buffers, about three at the
+register tree's root and up to three on a lane gate's branch, because the gate tree's latency includes
+the gates and the trees below them. The AXI4 input register's deep branch
+sets that latency. Each gate sits at the centroid of its registers, where
+placement puts it.
+
+The memories' clock pins are taken off the net before the tree is built,
+since the builder would clock them on a macro tree of their own, well ahead
+of the registers. Afterwards each pin gets a ``BUFx8`` SLVT buffer of its own
+3 um from the pin, fed from the net above its nearest register leaf, so the
+memory sees the edge about as early as the registers around it. Only leaves
+reached from the root through buffers are candidates, so a memory never
+takes a gated clock.
+
+``ctl_clk`` has a tree of its own from its north-edge pin, and a chain of
+``BUFx4`` buffers ahead of its root brings its mean insertion delay within
+15 ps of ``clk``'s at SS, because the domains exchange single-cycle paths
+(target 30 ps). Clock pin slew stays within the sign-off limit of 60 ps at
+the typical corner, and the tree is built to meet it at SS.
+
+The structure was chosen on run 05's placement, by the flow's own estimate
+with the clock wires on M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean insertion at SS (ps)
+     - Skew (ps)
+   * - stock, LVT buffers (run 05's tree)
+     - 418.6
+     - 52.0
+   * - SLVT buffers
+     - 364.6
+     - 45.2
+   * - SLVT and the pin buffer
+     - 343.6
+     - 56.3
+
+On run 05's extracted layout the stock tree read 402.4 ps of mean insertion
+and 80.8 ps of skew. The measured figures of the current tree are given with
+the run that made them in the runs' records.
 
 Resets
 ~~~~~~
@@ -947,10 +1008,26 @@ under the staging macros, beside the AXI4 input register.
 Vt plan
 ~~~~~~~
 
-The design is synthesized and placed with LVT cells. Timing repair may use
-SLVT cells, and at most 28% of the cells may be SLVT. Taps and fillers
+The design is synthesized and placed with LVT cells. The clock trees are
+built of SLVT buffers, timing repair may use SLVT cells from placement on,
+and the routed-database repair swaps the cells of its last setup misses to
+their SLVT twins. At most 28% of the cells may be SLVT. Taps and fillers
 follow the LVT library, and the project's own check counts the SLVT share in
 the final netlist.
+
+Timing estimates
+~~~~~~~~~~~~~~~~
+
+Every repair before routing works on estimated parasitics, so the estimates
+are calibrated against sign-off's extraction. On run 05's routed database
+the 50 worst setup paths read 25 ps more slack on the global routes and
+82 ps more on the placement estimate than on sign-off's parasitics, most of
+it in the data paths. The layer values of the global route are therefore
+raised by 10% in resistance and 5% in capacitance, and the placement's wire
+values by 43% and 22%, which brings both estimates to sign-off's on those
+paths on average. The clock wires keep M5's values. After detailed routing
+the flow extracts with sign-off's cut resistances and reads the result into
+each corner on its own, as sign-off does.
 
 Power grid
 ~~~~~~~~~~
@@ -988,24 +1065,41 @@ to M7, and M8 and M9 carry only the grid.
      - straps
    * - M8
      - horizontal
-     - 1.0
-     - 40
-     - VDD at y = 20 + 40j, VSS at y = 40 + 40j
+     - 1.5
+     - 5.0
+     - mesh, VDD at y = 20 + 5j, VSS 2.5 um above each
    * - M9
      - vertical
-     - 1.0
-     - 40
-     - pins, VDD at x = 10 + 40i, VSS at x = 30 + 40i
+     - 1.5
+     - 5.0
+     - mesh and pins, VDD at x = 10 + 5i, VSS 2.5 um right of each
 
 The M6 and M7 straps take about 7% of those layers' tracks. M8 and M9
-positions are in um from the die's lower-left corner.
+positions are in um from the die's lower-left corner. The macros' M4 supply
+stripes are joined by M5 straps over each macro at the core's 5.4 um pitch,
+and at 1.08 um over the queue register file, whose few stripes otherwise
+took the block's worst drop.
 
-For the drop analysis each net is fed from bumps on a staggered 40 um pitch
-over its own M9 straps. VDD bumps are at (10 + 40i, 20 + 40j) and VSS bumps
-at (30 + 40i, 40 + 40j), for every point inside the core. On the outline of
-run 01 these are 20 VDD points (x = 10, 50, 90, 130 and y = 20, 60, 100,
-140, 180) and 20 VSS points (x = 30, 70, 110, 150 and y = 40, 80, 120, 160,
-200).
+M8 and M9 carry no signal, so their straps are as wide as the deck allows
+(2 um at most, and 1 um of spacing between wide straps) at a pitch that
+leaves 60% of each layer metal. With the earlier 1 um straps every 40 um,
+run 05 dropped 7.19% on VDD and 7.54% on VSS, worst at the queue register
+file. Liberty gives that macro 5.84 mW, and the drop analysis adds the
+specification's 1.0 mW, on 8.36 um of width that the 5.4 um memory grid
+crossed with one VDD strap. Made ideal one group at a time, M5 to M7 took
+91% of the VDD drop there, M8 16%, the macro pins and V4 16%, and M9, the
+source model and the rails under 4% each. The mesh shortens M7's runs
+between M8 straps from 40 um to 5 um, and the register file's straps
+carry its current to M6. On run 05's layout the two give 1.46% on VDD and
+1.61% on VSS.
+
+For the drop analysis each net is fed where the chip's bumps would feed it.
+The chip is assumed to carry 16 um square pads every 40 um per rail over
+each copy, VDD at (10 + 40i, 20 + 40j) and VSS at (30 + 40i, 40 + 40j), and
+each pad feeds the M9 straps of its own rail that lie entirely under it, at
+four points along the pad. ``tools/bump_sources.py`` writes these points
+into ``signoff/ebp.toml`` (240 for VDD and 160 for VSS on the frozen outline,
+including the VSS pads at y = 0 and 200 that the edges cut).
 
 The static drop must stay within 3% of the supply on each rail, 21 mV at the
 typical corner's 0.70 V. The macros are counted at 3.0 mW for each

@@ -1,5 +1,5 @@
-# layout picture: macros with their pin edges, cells by kind, pins and the
-# pass-through band, drawn into a PNG with Tcl's own zlib
+# layout picture: macros with their pin edges, flip-flops by unit, other
+# cells dimmed, and the pins, drawn into a PNG with Tcl's own zlib
 read_db $::env(EBP_IN)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -8,9 +8,11 @@ set width $::env(EBP_PICTURE_WIDTH)
 set height [expr {int(ceil([$die dy] * $scale))}]
 
 set colors {
-    background {24 24 32}   core {44 44 56}     macro {120 120 135} pins {250 210 60}
-    flop {70 160 240}       gate {250 90 90}    buffer {140 220 120} logic {200 140 230}
-    tap {90 90 100}         port {255 255 255}
+    background {24 24 32}   core {44 44 56}      macro {120 120 135}  pins {250 210 60}
+    logic {78 78 92}        tap {60 60 70}       port {255 255 255}   flop {170 170 170}
+    unpack {250 160 60}     lookup {250 90 90}   queue {230 210 70}   tracker {90 200 120}
+    consume {200 120 230}   accumulate {70 160 240} output {60 220 220} passthrough {255 255 255}
+    regs {250 130 190}
 }
 set row [lrepeat $width {*}[dict get $colors background]]
 set image [lrepeat $height $row]
@@ -35,6 +37,7 @@ proc paint {x0 y0 x1 y1 kind} {
 
 set core [$block getCoreArea]
 paint [$core xMin] [$core yMin] [$core xMax] [$core yMax] core
+set flops {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} continue
     set box [$inst getBBox]
@@ -50,13 +53,27 @@ foreach inst [$block getInsts] {
         continue
     }
     switch -glob [$master getName] {
-        TAPCELL* { set kind tap }
-        SDFH* - DFF* { set kind flop }
-        ICG* { set kind gate }
-        BUF* - INV* - HB* { set kind buffer }
+        TAPCELL* - FILLER* { set kind tap }
+        SDFH* - DFF* {
+            set kind [lindex [split [$inst getName] .] 0]
+            if {![dict exists $colors $kind]} {
+                set kind flop
+            }
+        }
         default { set kind logic }
     }
-    paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
+    if {$kind in {logic tap}} {
+        paint [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind
+    } else {
+        lappend flops [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $kind]
+    }
+}
+
+# flip-flops last and a little larger, so that the units read over the logic
+set grow [ord::microns_to_dbu 0.3]
+foreach flop $flops {
+    lassign $flop x0 y0 x1 y1 kind
+    paint [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}] $kind
 }
 set mark [ord::microns_to_dbu 0.6]
 foreach bterm [$block getBTerms] {
