@@ -122,9 +122,12 @@ What the misses call for
 
 - Setup: 4 endpoints within 4 ps, all on the slot readers' select. A
   threshold-only repair on sign-off's parasitics of this layout swapped 7
-  cells to SLVT and read +5.6 ps at SS, but left 21 nets open, since the
-  SLVT masters' pins do not lie where the LVT wires end (run 07). Another
-  round of the placement and routing repair is the way left.
+  cells to SLVT and read +5.6 ps at SS, but left the 21 nets of the swapped
+  cells open. The global router's incremental update deleted their wires
+  and no detailed route followed (run 07). A plain swap of the masters
+  keeps every wire, since the LVT and SLVT pins are identical, and in a
+  trial it gave +7.5 ps at SS with no net open (run 08); the repair stage
+  now ends with such swaps.
 - Hold: 6 scan-input endpoints at FF within 4.1 ps. Hold repair at a 5 ps
   margin on the first parasitics lost it again in the rerouting; a
   threshold-only hold repair (RVT cells on the short paths) crashed OpenSTA
