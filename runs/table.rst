@@ -96,3 +96,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 74,935
      - 32,369
      - 07-threshold-repair.rst
+   * - 08
+     - 55bb08d to 1576c79 (RTL d1bea50)
+     - single-stage trials on run 05's databases: clock tree, estimates, hold report, grids (drop only), threshold swaps
+     - +7.5 (threshold swaps on run 05's layout, sign-off's parasitics)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 32,369
+     - 08-closure-trials.rst
