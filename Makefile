@@ -7,7 +7,7 @@ include flow/eco.mk
 include flow/views.mk
 -include checks/checks.mk
 
-.PHONY: help ci bench mutants coverage function early model model-test times signoff hold-report
+.PHONY: help ci bench mutants coverage function early model model-test times signoff hold-report units-picture
 
 help:
 	@echo "make ci        checks run on every landing"
@@ -63,3 +63,8 @@ hold-report:
 	mkdir -p build
 	set -o pipefail; EBP_IN=$(EBP_HOLD_DB) EBP_CORNERS="slow fast" $(EBP_OPENROAD) flow/scripts/hold_report.tcl \
 		| tee build/hold_report.log
+
+# the README's picture: the final layout's flip-flops coloured by unit
+units-picture: build/ebp/eco/6_final.odb flow/scripts/picture.tcl
+	mkdir -p doc/images
+	EBP_IN=$< EBP_OUT=doc/images/units.png EBP_PICTURE_WIDTH=360 $(EBP_OPENROAD) flow/scripts/picture.tcl

@@ -94,6 +94,162 @@ if {$mode eq "func"} {
     write_timing_model -library_name ebp_$corner -cell_name ebp $views/model_$corner.lib
     set liberty [read_text $views/model_$corner.lib]
     file delete $views/model_$corner.lib
+}
+
+# clock arrival at the register that each port budget counts from, with the
+# chip's driver on every input; the driver goes ahead of the loads in the
+# mode's SDC for the models. the register is the reference pin that the SDC
+# named when it was read, as sign-off reads it, because at_mean_arrival
+# chooses another register once the parasitics are in.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set driver [lindex $recorded end]
+set recorded [linsert [lrange $recorded 0 end-1] [lsearch -index 0 $recorded set_load] $driver]
+set references {}
+foreach entry [lsearch -all -inline -index 0 $recorded set_input_delay] {
+    set words [lmap word [lindex $entry 1] {lindex $word 1 0}]
+    if {"-reference_pin" in $words} {
+        set pin [get_pins [lindex $words [lsearch $words -reference_pin]+1]]
+        dict set references [lindex $words [lsearch $words -clock]+1] $pin
+    }
+}
+if {[lsort [dict keys $references]] ne {clk ctl_clk} || [llength [concat {*}[dict values $references]]] != 2} {
+    error "no single reference pin for each clock: $references"
+}
+set arrivals {}
+foreach clock {clk ctl_clk} {
+    set pin [dict get $references $clock]
+    dict set arrivals $clock [format "%.2f %.2f" [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+    puts "views: $mode $corner $clock from [get_full_name $pin], early and late [dict get $arrivals $clock] ps"
+}
+
+# write_timing_model leaves out set_timing_derate, so every port is timed flat
+# with the SDC's derates and again without them, and the slack that the
+# derates take, per check and data edge, is added to the tables of its arcs
+proc port_slacks {} {
+    set slacks {}
+    foreach port [get_ports *] {
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            dict set slacks [get_full_name $port] $property [get_property $port $property]
+        }
+        set pin [sta::get_port_pin $port]
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+            dict set slacks [get_full_name $port] $property [get_property $pin $property]
+        }
+    }
+    return $slacks
+}
+
+# slack taken by the derates (ps). the derates also move the clock arrival at
+# the reference pin, which the models' SDC holds at its derated value, so that
+# move is taken back out, with sign 1 where the budget adds to the data
+# arrival (input setup, output hold) and -1 where it adds to the required time
+proc derate_shift {pin clock property sign} {
+    set derated [dict get $::derated $pin $property]
+    set nominal [dict get $::nominal $pin $property]
+    if {![string is double -strict $derated] || ![string is double -strict $nominal] || abs($derated) > 1e6} {
+        incr ::unshifted
+        return 0.0
+    }
+    set edge [expr {[string match slack_max* $property] ? 1 : 0}]
+    set moved [expr {[lindex [dict get $::nominal_arrivals $clock] $edge] - [lindex [dict get $::derated_arrivals $clock] $edge]}]
+    set shift [expr {$nominal - $derated + $sign * $moved}]
+    dict lappend ::shifts $property $shift
+    return $shift
+}
+
+proc shift_tables {lines shifts} {
+    set table ""
+    set shifted {}
+    foreach line $lines {
+        regexp {^\s*(\w+)\(\w+\) \{$} $line -> table
+        if {[dict exists $shifts $table] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+            set values [lmap value [split $values ,] {format %.5f [expr {$value + [dict get $shifts $table]}]}]
+            set line $head[join $values ,]$tail
+        } elseif {[regexp {values\(} $line] && [dict exists $shifts $table]} {
+            error "cannot shift the table line '$line'"
+        }
+        lappend shifted $line
+    }
+    return $shifted
+}
+
+# a clock-to-output arc holds one table, of the latest arrival, for setup and
+# hold, so it is written twice, late and early, under opposite conditions on
+# the clock pin. with no case analysis on the clock both arcs are live, so
+# setup takes the late one and hold the early one, which is also lowered to
+# the earliest arrival without derates.
+proc derated_arcs {pin lines} {
+    set text [join $lines \n]
+    if {![regexp {timing_type : (\w+);} $text -> type] || $type ni {setup_rising hold_rising rising_edge}} {
+        return $lines
+    }
+    if {![regexp {related_pin : "(\w+)";} $text -> clock]} {
+        error "$type arc of $pin has no related pin"
+    }
+    set typed [expr {[lsearch -glob $lines "*timing_type :*"] + 1}]
+    switch -- $type {
+        setup_rising {
+            return [shift_tables $lines [dict create rise_constraint [derate_shift $pin $clock slack_max_rise 1] \
+                fall_constraint [derate_shift $pin $clock slack_max_fall 1]]]
+        }
+        hold_rising {
+            return [shift_tables $lines [dict create rise_constraint [derate_shift $pin $clock slack_min_rise -1] \
+                fall_constraint [derate_shift $pin $clock slack_min_fall -1]]]
+        }
+        rising_edge {
+            set late [shift_tables $lines [dict create cell_rise [derate_shift $pin $clock slack_max_rise -1] \
+                cell_fall [derate_shift $pin $clock slack_max_fall -1]]]
+            set early {}
+            foreach edge {rise fall} {
+                set spread [expr {[dict get $::nominal $pin arrival_max_$edge] - [dict get $::nominal $pin arrival_min_$edge]}]
+                dict set early cell_$edge [expr {-[derate_shift $pin $clock slack_min_$edge 1] - $spread}]
+            }
+            set early [shift_tables $lines $early]
+            set late [linsert $late $typed "        when : \"$clock\";" "        sdf_cond : \"$clock == 1'b1\";"]
+            set early [linsert $early $typed "        when : \"!$clock\";" "        sdf_cond : \"$clock == 1'b0\";"]
+            return [concat $late $early]
+        }
+    }
+}
+
+if {$mode eq "func"} {
+    set derated [port_slacks]
+    set derated_arrivals [dict map {clock pin} $references {
+        list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+    }]
+    unset_timing_derate
+    set nominal [port_slacks]
+    set nominal_arrivals [dict map {clock pin} $references {
+        list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+    }]
+    dict for {clock pin} $references {
+        puts "views: $corner $clock budgets from [get_full_name $pin], early and late [dict get $derated_arrivals $clock]\
+            ps, without derates [dict get $nominal_arrivals $clock] ps"
+    }
+    set shifts {}
+    set unshifted 0
+    set patched {}
+    set group {}
+    foreach line [split $liberty \n] {
+        regexp {^    pin\("(.*)"\) \{$} $line -> pin
+        if {$line eq "      timing() \{"} {
+            set group [list $line]
+        } elseif {[llength $group]} {
+            lappend group $line
+            if {$line eq "      \}"} {
+                lappend patched {*}[derated_arcs $pin $group]
+                set group {}
+            }
+        } else {
+            lappend patched $line
+        }
+    }
+    set liberty [join $patched \n]
+    dict for {property values} $shifts {
+        puts [format "views: %s derate shift %s from %.2f to %.2f ps over %d arcs" $corner $property \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
+    puts "views: $corner arcs left unshifted, without a timed path: $unshifted"
 
     # the supply pins become pg pins, so that they are not read as signal inputs
     regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> volts
@@ -109,18 +265,6 @@ if {$mode eq "func"} {
     write_view $views/ebp_$corner.lib "/* generated by flow/scripts/views.tcl */" $liberty
 }
 
-# clock arrival at the register that each port budget counts from, chosen as
-# sign-off chooses it, with the chip's driver on every input; the driver goes
-# ahead of the loads in the mode's SDC for the models
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set driver [lindex $recorded end]
-set recorded [linsert [lrange $recorded 0 end-1] [lsearch -index 0 $recorded set_load] $driver]
-set arrivals {}
-foreach clock {clk ctl_clk} {
-    set pin [lindex [at_mean_arrival $clock] end]
-    dict set arrivals $clock [format "%.2f %.2f" [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
-    puts "views: $mode $corner $clock from [get_full_name $pin], early and late [dict get $arrivals $clock] ps"
-}
 write_view $views/arrivals_${mode}_$corner.tcl "# $mode $corner" "$arrivals\n"
 if {$corner eq "slow"} {
     exit
