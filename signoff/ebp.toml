@@ -209,3 +209,74 @@ built = "build/ebp/views/ebp_west.pins"
 [[rebuilt]]
 committed = "views/ebp_east.pins"
 built = "build/ebp/views/ebp_east.pins"
+
+# planted faults of the project's own checks, run by the release
+[[fault]]
+name = "broken_scan_chain"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/broken_scan_chain.tcl"
+command = "make check-scan EBP_DB=build/ebp/eco/6_final.odb"
+says = "0 scan stops after flop"
+needs = ["build/ebp/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "unreset_write_issue"
+patch = "tests/faults/unreset_write_issue.patch"
+command = "make check-xprop"
+says = "s_ctl_bvalid unknown"
+release = true
+
+[[fault]]
+name = "flooded_slvt"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/flooded_slvt.tcl"
+command = "make check-vt EBP_DB=build/ebp/eco/6_final.odb"
+says = "FAIL SLVT share above the limit"
+needs = ["build/ebp/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "stall_multicycle"
+patch = "tests/faults/stall_multicycle.patch"
+command = "make check-stall EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef"
+says = "FAIL exception touches the stall register or the accumulators: set_multicycle_path 2 -setup"
+needs = ["build/ebp/eco/6_final.odb", "build/signoff-full/parasitics/SS.spef", "build/signoff-full/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name = "added_delay_buffer"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/added_delay_buffer.tcl"
+command = "make check-clocks EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef"
+says = "FAIL the clock trees' mean insertion delays differ by more than 30 ps at ss"
+needs = ["build/ebp/eco/6_final.odb", "build/signoff-full/parasitics/SS.spef", "build/signoff-full/parasitics/FF.spef"]
+release = true
+
+[[fault]]
+name = "unplaced_buffers"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/unplaced_buffers.tcl"
+command = "make check-utilization EBP_DB=build/ebp/eco/6_final.odb"
+says = "FAIL 3 standard cells are not placed"
+needs = ["build/ebp/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "moved_cache_macro"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/moved_cache_macro.tcl"
+command = "make -o build/ebp/3_place.odb check-floorplan"
+says = "FAIL pass-through band is"
+needs = ["build/ebp/3_place.odb", "build/ebp/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name = "swapped_west_pins"
+patch = "tests/faults/swapped_west_pins.patch"
+command = "make check-pins"
+says = "where the abstract has 'pt_in_data[100]"
+release = true
+
+[[fault]]
+name = "wrong_edge_scan_flop"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/wrong_edge_scan_flop.tcl"
+command = "make check-scan EBP_DB=build/ebp/eco/6_final.odb"
+says = "FAIL scan shift:"
+needs = ["build/ebp/eco/6_final.odb"]
+release = true
