@@ -229,7 +229,7 @@ items D1 to D9 with their failing cases.
      - SLVT tree buffers, a ``BUFx16f`` at the pin, and a buffer of its own
        for each memory clock pin (Clock tree in the specification).
      - run 08 trials, ``make check-clocks`` in run 09
-     - run 09
+     - run 09: 352.6 ps mean insertion at SS (402.4 before), skew 118.5 ps (80.8 before), open
    * - C2
      - About 9,600 hold buffers: 3,650 on input ports, 2,960 on macro
        inputs and 2,222 on scan inputs (run 08).
@@ -239,7 +239,7 @@ items D1 to D9 with their failing cases.
        back (D2), and reordering the chains saved 7% for 47% more scan
        wiring and was not adopted.
      - ``make hold-report`` in run 09
-     - run 09
+     - run 09: 8,342 hold buffers in the final layout (9,603 before), open
    * - C3
      - Static drop 7.19% and 7.54%, worst at the queue register file, with
        a grid laid before the current was known.
@@ -248,7 +248,7 @@ items D1 to D9 with their failing cases.
        file's M5 straps five times denser, source points from the pad model
        (Power grid in the specification, Power in the integration notes).
      - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, run 09
-     - run 09
+     - run 09: 2.04% and 2.07%, passed
    * - C4
      - Setup read +12.6 ps at placement, -46.6 ps at global route and
        -88.3 ps at sign-off, and the flow's own extraction +94.7 ps against
@@ -259,7 +259,7 @@ items D1 to D9 with their failing cases.
        into each corner, SLVT swaps in the repair stage, larger repair
        margins. The worst path's slow edges are sizing, so the RTL stays.
      - run 08 trials, run 09
-     - run 09
+     - run 09: the flow read -231.0 ps after routing where sign-off read -231 ps; the repair closed setup at every corner
    * - C5
      - Run 07's record blamed the SLVT pin shapes for 21 open nets, which
        are identical to LVT's.
@@ -283,7 +283,7 @@ items D1 to D9 with their failing cases.
      - Fewer hold buffers at the south edge (C2). The marker was not
        analysed further.
      - run 09's global route and router
-     - run 09
+     - run 09: 156 overflows at the south edge, open; 0 markers before and after the repair
    * - D1
      - The tree was chosen on placement estimates whose skew was 52.0 ps
        where the extracted layout read 80.8 ps, so the candidates' small
@@ -292,7 +292,7 @@ items D1 to D9 with their failing cases.
      - The tree's figures are taken from sign-off's parasitics after
        routing, and the routed-database repair fixes hold on them.
      - ``make check-clocks`` and sign-off in run 09
-     - run 09
+     - run 09: skew 118.5 ps on sign-off's parasitics
    * - D2
      - Registers moved one level early launch one buffer early as well, so
        the hold that they gain at the ports is lost on paths with no logic
@@ -307,7 +307,7 @@ items D1 to D9 with their failing cases.
      - Memories take only leaves reached from the root through buffers, so
        never a gated one, and no leaf is moved.
      - ``make check-clocks`` (macro insertion) in run 09
-     - run 09
+     - run 09: memories at 366 to 385 ps against a mean of 352.6 ps at SS
    * - D4
      - Lane gates drive one level and the AXI4 input register's gate
        three, so padding only at the register tree's root leaves the lane
@@ -317,7 +317,7 @@ items D1 to D9 with their failing cases.
        delay buffers on a lane's path in run 05's tree). The padding and
        its cost are in the Clock tree section.
      - ``make check-clocks`` skew in run 09
-     - run 09
+     - run 09: lane 9's row registers at 264.7 ps, open
    * - D5
      - ``ctl_clk`` is matched at SS only, and the two trees share no path.
      - minor
@@ -325,21 +325,21 @@ items D1 to D9 with their failing cases.
        uncertainty carries the chip's 20 ps. The chain is LVT while the
        tree is SLVT, so the FF difference is reported, not assumed.
      - ``make check-clocks`` at SS and FF in run 09
-     - run 09
+     - run 09: +6.4 ps at SS, -20.9 ps at FF, passed
    * - D6
      - The clock slew limit was stated at the typical corner only.
      - minor
      - The limit of 60 ps is the specification's and sign-off judges it at
        TT. The tree stage and the repair build to 75 ps at SS.
      - sign-off ``clocks``
-     - run 09
+     - run 09: 44.5 ps at TT, passed
    * - D7
      - The SLVT share has no stated denominator.
      - minor
      - ``make check-vt`` counts every cell with a signal pin (fill, taps
        and macros aside) on the final netlist.
      - ``make check-vt``
-     - run 09
+     - run 09: 3.98%, passed
    * - D8
      - The wire values fitted to setup also serve hold repair, where larger
        values hide short paths.
@@ -347,7 +347,7 @@ items D1 to D9 with their failing cases.
      - Hold is repaired again on sign-off's parasitics of the routed
        database with a 10 ps margin.
      - sign-off ``slack`` hold at FF in run 09
-     - run 09
+     - run 09: one scan input at -6.3 ps at FF, open
    * - D9
      - The drop analysis counts each macro at its Liberty power plus the
        specification's figure (6.84 mW for the register file against

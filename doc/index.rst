@@ -12,3 +12,4 @@ accelerator, a flat hard macro on ASAP7 at 1.06 GHz.
    integration
    design_review
    models
+   release

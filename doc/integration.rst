@@ -84,9 +84,27 @@ The skew between the ``clk`` and ``ctl_clk`` pins of a copy must not exceed
 skew added to the uncertainty of every path between the two clocks (48 ps
 for setup and 28 ps for hold), because the two domains exchange
 single-cycle paths inside the macro. Both clocks are timed as driven by
-``BUFx4_ASAP7_75t_R``. The insertion delay of each clock inside the macro is
-given in the Liberty models, and the chip's clock tree must balance the
-copies' clock pins to its own registers with it.
+``BUFx4_ASAP7_75t_R``. The chip's clock tree must balance the copies'
+clock pins to its own registers with the mean insertion delay of each
+clock inside the macro, measured by sign-off on run 09's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 352.6
+     - 275.6
+     - 233.5
+   * - ``ctl_clk``
+     - 359.0
+     - 267.1
+     - 212.6
+
+The Liberty models carry these delays in their arcs.
 
 Resets
 ------
@@ -149,9 +167,99 @@ must leave each port at least the time below and drive and load it no harder.
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
 
-The macro's registers on port paths lie within 30 ps of the mean clock
-arrival. The measured port skew and slack are added with the run that
-closed the macro.
+The slack of each port group on run 09's final layout, flat with
+sign-off's parasitics (the flat side of ``make check-model``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Setup at FF
+     - Hold at SS
+     - Hold at FF
+   * - ``s_off_`` inputs
+     - 264.7
+     - 398.9
+     - 40.4
+     - -2.9
+   * - ``s_off_`` outputs
+     - 333.5
+     - 417.5
+     - 166.1
+     - 94.4
+   * - ``s_idx_`` inputs
+     - 207.4
+     - 361.6
+     - 27.0
+     - -4.7
+   * - ``s_idx_`` outputs
+     - 383.5
+     - 449.3
+     - 121.3
+     - 66.9
+   * - ``pt_in_`` inputs
+     - 296.0
+     - 389.3
+     - 28.9
+     - -3.8
+   * - ``pt_out_`` outputs
+     - 169.3
+     - 317.4
+     - 125.5
+     - 70.4
+   * - ``m_out_`` inputs
+     - 249.2
+     - 393.4
+     - 65.3
+     - 10.4
+   * - ``m_out_`` outputs
+     - 85.7
+     - 245.9
+     - 102.5
+     - 49.3
+   * - ``m_axi_`` inputs
+     - 42.8
+     - 208.5
+     - 23.8
+     - -9.1
+   * - ``m_axi_`` outputs
+     - 210.5
+     - 315.2
+     - 123.1
+     - 69.7
+   * - ``s_ctl_`` inputs
+     - 589.0
+     - 741.8
+     - 35.1
+     - 10.2
+   * - ``s_ctl_`` outputs
+     - 683.9
+     - 804.4
+     - 107.1
+     - 52.3
+   * - ``resets`` inputs
+     - 159.3
+     - 274.1
+     - 13.3
+     - -4.1
+   * - ``scan`` inputs
+     - 188.2
+     - 275.7
+     - 9.4
+     - 2.3
+   * - ``scan`` outputs
+     - 132.3
+     - 243.3
+     - 165.1
+     - 85.9
+
+These figures come from the project's own flat timing, which reads the
+input hold of some groups a few ps lower than sign-off, which found one
+endpoint under 0 at FF (a scan input at -6.3 ps).
+
+Sign-off limits the skew of the macro's port registers against the mean
+clock arrival to 5% of the period (47.15 ps for ``clk``). On run 09 it is 49.4 ps at SS on 15 port registers, lane registers behind their gates, and within the limit at TT and FF.
 
 Hand-off views
 --------------
@@ -246,3 +354,45 @@ macro's own figure below. Sign-off's analysis counts each memory at its
 Liberty power plus the specification's figure (3.0 mW for each 256x128 and
 64x256 macro, 1.0 mW for the 256x32 and 128x64), which makes the memory
 figures pessimistic.
+
+Measured on run 09's final layout at TT with the activity of the sustained
+run (``flow/scripts/power_groups.py`` on sign-off's instance table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+   * - clock tree and gates
+     - 17.1
+   * - flip-flops
+     - 13.5
+   * - hold buffers
+     - 1.5
+   * - other repair buffers
+     - 4.5
+   * - other logic
+     - 6.3
+   * - memories (Liberty)
+     - 27.2
+
+Sign-off's total is 90.1 mW, with the specification's 20 mW for the
+memories on top of their Liberty power. The macro's own drop is 2.04% on
+``VDD`` (14.3 mV) and 2.07% on ``VSS`` (14.5 mV) at 0.70 V, so about 0.9% of
+the 3% is left to the package, the bumps and the chip's grid. The drop was
+analysed for the pad grid at the offsets given above only; copies in MX see
+the pads at other heights over the same uniform mesh.
+
+Known limits and open items
+---------------------------
+
+- Hold at FF misses by 6.3 ps on one scan input (run 09), so shift at FF
+  has that one path short. Functional hold passes everywhere else.
+- Port register skew at SS is 49.4 ps against sign-off's 47.15 ps (run 09).
+- The Liberty models differ from flat timing by up to 7.4 ps (run 09);
+  budgets timed at the top from the models carry that error.
+- The SRAM macros have typical timing views only, so every figure that
+  involves them is an estimate, and their layouts are empty cells in the
+  GDS.
+- Global routing overflowed 156 times at the south edge before detailed
+  routing cleared it (run 09).

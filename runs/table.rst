@@ -107,3 +107,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - 32,369
      - 08-closure-trials.rst
+   * - 09
+     - 1576c79, with 08ad44a, a5a40d4 and 2958d09 pulled ahead of their stages (RTL d1bea50)
+     - ``make signoff`` from a clean checkout: release run
+     - +23.4 (sign-off)
+     - 0
+     - -6.3 (sign-off, one scan input; SS +17.5)
+     - 156
+     - 0 (router and sign-off); drc passes
+     - 74,849
+     - 32,369
+     - 09-release.rst
