@@ -3,7 +3,7 @@ Run 09: release run
 
 Run 09 is ``make signoff EBP_RECORD=--record`` on a clean clone of commit
 1576c79 with an empty ``build/`` at 8 threads, started at
-2026-12-24 22:29 UTC and ended at about 02:30 UTC on 2026-12-25. Three later commits were pulled
+2026-12-24 22:29 UTC and ended at 02:27 UTC on 2026-12-25 (3 hours 57 minutes). Three later commits were pulled
 into the clone before the stages they touch began, and no stage ran twice:
 08ad44a (the tree stage without the input ports' leaf move, pulled at the
 end of global placement), 549d9f5 and a5a40d4 (the views' extraction and
@@ -54,7 +54,7 @@ Stages
      - 02:20
      - SIGNOFF FAIL: 26 passed; failed slack (hold -6.3 ps at FF on one scan input), clocks (port skew 49.4 ps against 47.15 ps at SS) and rebuilt (the committed views were run 05's)
    * - project checks
-     - about 02:30
+     - 02:27
      - scan shift, four-state reset, SLVT share 3.98%, stall, clocks, utilization and pin order pass; the model check fails (16 of 30 checks at SS, 3 at FF, up to 7.4 ps)
 
 The flow's own extraction after routing read -231.0 ps of setup slack at

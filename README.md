@@ -145,7 +145,7 @@ floorplan and scan check. A clean clone of a4169e4 took 32 minutes
 | `make routed-picture` | the signal layers of the final layout |
 | `make times` | gives a fresh checkout its commit times, so a kept `build/` rebuilds only stages whose inputs changed |
 
-A whole `make signoff` took about 4 hours on this machine for run 09 (8
+A whole `make signoff` took 3 hours 57 minutes on this machine for run 09 (8
 threads, beside CI and other runs): 1 hour 36 minutes to the first GDS, 35 minutes for sign-off of the routed database, 51 minutes for the repair, 7 minutes for the views, 48 minutes for the final sign-off run and about 12 for the project's checks.
 
 `build/` is not committed. Every result is rebuilt from committed files.
