@@ -12,12 +12,23 @@ proc um {dbu} {
     return [ord::dbu_to_microns $dbu]
 }
 
-# outline: 54% of the synthesized area over the core, 1.25 times taller than wide
+# outline: the die 1.25 times taller than wide within one row (0.270 um),
+# inside the specification's area, and the synthesized netlist filling 52% to
+# 57% of the core
 set core [$block getCoreArea]
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {$::env(EBP_UTILIZATION) != 54 || $::env(EBP_ASPECT_RATIO) != 1.25} {
-    fail "flow settings give $::env(EBP_UTILIZATION)% and $::env(EBP_ASPECT_RATIO), not 54% and 1.25"
+set die_box [$block getDieArea]
+set die_width [um [$die_box dx]]
+set die_height [um [$die_box dy]]
+puts [format "die %.3f x %.3f um (height %.4f times the width, %.1f um2), core %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_height / $die_width}] [expr {$die_width * $die_height}] $width $height]
+if {abs($die_height - 1.25 * $die_width) > 0.270 + 1e-6} {
+    fail [format "die %.3f x %.3f um is %.3f um from 1.25 times taller than wide, more than one row" \
+        $die_width $die_height [expr {abs($die_height - 1.25 * $die_width)}]]
+}
+if {$die_width * $die_height > 33952.0} {
+    fail [format "die of %.1f um2 is over 33,952 um2" [expr {$die_width * $die_height}]]
 }
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(EBP_FLOORPLAN)
@@ -27,11 +38,9 @@ foreach inst [[[$floorplan getChip] getBlock] getInsts] {
     set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $synth_area / ($width * $height)}]
-if {abs($utilization - 54.0) > 0.5} {
-    fail [format "floorplan utilization %.2f%%" $utilization]
-}
-if {abs($height / $width - 1.25) > 0.02} {
-    fail [format "core %.2f by %.2f um is not 1.25 times taller than wide" $width $height]
+puts [format "floorplan utilization %.2f%%" $utilization]
+if {$utilization < 52.0 || $utilization > 57.0} {
+    fail [format "floorplan utilization %.2f%% is outside 52%% to 57%%" $utilization]
 }
 
 # macros: cache pairs MY beside R0 in the north half, facing across their

@@ -63,8 +63,6 @@ define ebp_stage
 endef
 
 # floorplan stages; every setting change rebuilds from the floorplan on
-export EBP_UTILIZATION = 54
-export EBP_ASPECT_RATIO = 1.25
 export EBP_CORE_MARGIN = 2.16
 export EBP_MACRO_HALO = 2.0
 export EBP_ROW_MIN_WIDTH = 5.0

@@ -267,6 +267,14 @@ needs = ["build/ebp/3_place.odb", "build/ebp/2_1_floorplan.odb"]
 release = true
 
 [[fault]]
+name = "stretched_die"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/stretched_die.tcl"
+command = "make -o build/ebp/3_place.odb check-floorplan"
+says = "FAIL die 165.456 x 205.200 um is 1.620 um from 1.25 times taller than wide"
+needs = ["build/ebp/3_place.odb", "build/ebp/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
 name = "swapped_west_pins"
 patch = "tests/faults/swapped_west_pins.patch"
 command = "make check-pins"

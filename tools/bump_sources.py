@@ -13,8 +13,8 @@ BUMP_PITCH = 40.0
 PAD = 16.0
 STRAP_PITCH = 5.0
 STRAP_WIDTH = 1.5
-CORE = (2.16, 2.16, 163.296, 203.04)
-DIE = (165.456, 205.2)
+CORE = (2.16, 2.16, 162.0, 203.04)
+DIE = (164.16, 205.2)
 RAILS = {
     # bump origin, centre of the first strap of the rail's M9 set
     "VDD": ((10.0, 20.0), 5.0),
