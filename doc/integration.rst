@@ -12,9 +12,8 @@ Placement
 ---------
 
 The outline is a rectangle whose height is 1.25 times its width, with the
-long edges east and west. Run 01 placed the design in a core of 161.136 by
-200.880 um (a die of 165.456 by 205.200 um). The outline is fixed at RTL
-freeze, and the LEF gives the final size.
+long edges east and west: a die of 164.160 by 205.200 um with a core of
+159.840 by 200.880 um, fixed at the RTL freeze. The LEF gives the size.
 
 A copy is placed in R0, or in MX where two copies share a channel on their
 north or south edges. MY and the rotations are not allowed, because the

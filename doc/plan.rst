@@ -737,6 +737,25 @@ the gates and the trees below them. The AXI4 input register's deep branch
 sets that latency. Each gate sits at the centroid of its registers, where
 placement puts it.
 
+The builder pads a gate's branch to the gate tree's deepest branch only
+coarsely. On run 09's final layout the registers behind the lane gates saw
+the edge up to 88 ps before ``clk``'s mean at SS (skew 118.5 ps), and 15
+of them, on port paths, stood 49.4 ps from the mean, over the
+specification's 47.15 ps of port skew. After the tree, the repair stage
+therefore lifts every flip-flop that the placement estimate puts more than
+25 ps ahead of the mean at SS: the early flip-flops of a leaf net move onto
+an LVT delay buffer of their own on that net (``BUFx2`` for up to 8,
+``BUFx4`` up to 24, ``BUFx8`` beyond), placed at their centroid. Each round
+measures every flip-flop again, including those left on a lightened leaf,
+and the rounds end when none is early, after six rounds, or with an error
+when a round lifts nothing. On run 10's placement four rounds of 22, 16, 3
+and 1 buffers took the earliest flip-flop from 55.2 to 25.0 ps before the
+mean (295.1 to 326.0 ps of insertion against a mean of 351.0 ps).
+Late flip-flops are left as built, since a later edge cannot be made
+earlier without moving a leaf up a level, which run 08 showed to cost hold
+on the paths those registers launch. The lift comes before the control
+clock is matched, so ``ctl_clk`` is matched to the lifted mean.
+
 The memories' clock pins are taken off the net before the tree is built,
 since the builder would clock them on a macro tree of their own, well ahead
 of the registers. Afterwards each pin gets a ``BUFx8`` SLVT buffer of its own
@@ -850,14 +869,25 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle whose height is 1.25 times its width, with the
-long edges east and west, and is set for 54% utilization of cells and
+long edges east and west, sized for about 54% utilization of cells and
 macros over the core. The first estimate of 6,700 um2 of standard cells
 gave (6,700 + 9,362) / 0.54 = 29,745 um2, a core of 154.3 by 192.8 um, on
 which the macro plan below is drawn. Run 01 set the outline from the
 synthesized area of 8,144 um2, which gives (8,144 + 9,362) / 0.54 =
-32,419 um2 and, on the placement grid, a core of 161.136 by 200.880 um
-(54.08%) in a die of 165.456 by 205.200 um. The outline is fixed at RTL
-freeze.
+32,419 um2, and the floorplan script then snapped the core's width and
+height separately, to 161.136 by 200.880 um in a die of 165.456 by
+205.200 um: 1.240 times taller than wide, not 1.25.
+
+The outline is fixed at the RTL freeze and is written as fixed dimensions
+in the floorplan script (``flow/scripts/floorplan.tcl``), so that a later
+netlist cannot move it: a die of 164.160 by 205.200 um (1.25 times its
+width exactly, 33,686 um2 against the specification's 33,952 um2), a core
+of 159.840 by 200.880 um inside the 2.16 um margin, whose width is a
+multiple of the site and the M5 pitch (0.432 um) and whose height is a
+multiple of the row and the M4 pitch (2.16 um). The synthesized netlist
+fills 54.52% of that core (run 10's floorplan log). The floorplan check
+(``make check-floorplan``) fails on a die more than one row (0.270 um) away
+from 1.25 times its width.
 
 Placement
 ~~~~~~~~~

@@ -4,6 +4,82 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# the tree builder balances a clock gate's branch against the free ones only
+# coarsely: in run 09 the registers behind the lane gates saw the edge up to
+# 88 ps before the mean at SS (118.5 ps of skew), and 15 of them on port
+# paths stood 49.4 ps from it, over sign-off's 47.15 ps. Registers more than
+# 25 ps ahead of the mean at the slow corner therefore move, leaf by leaf,
+# onto a delay buffer of their own on their leaf net, a round at a time until
+# none is early or a round gains nothing
+proc early_clock_pins {limit} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means slow]
+    set early {}
+    set times {}
+    dict for {pin corners} $pins {
+        set time [dict get $corners slow]
+        lappend times $time
+        if {$time < $mean - $limit * 1e-12} {
+            lappend early [sta::sta_to_db_pin $pin]
+        }
+    }
+    puts [format "clk at slow: %d registers, insertion %.1f to %.1f ps, mean %.1f ps; %d more than %.0f ps early" \
+        [llength $times] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] \
+        [expr {$mean * 1e12}] [llength $early] $limit]
+    return $early
+}
+
+proc lift_clock_pins {pins round} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach pin $pins {
+        dict lappend groups [$pin getNet] $pin
+    }
+    set count 0
+    dict for {net members} $groups {
+        set size [llength $members]
+        if {$size <= 8} {
+            set master BUFx2_ASAP7_75t_L
+        } elseif {$size <= 24} {
+            set master BUFx4_ASAP7_75t_L
+        } else {
+            set master BUFx8_ASAP7_75t_L
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach pin $members {
+            lassign [[$pin getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name clock_lift_${round}_[incr count]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach pin $members {
+            $pin disconnect
+            $pin connect $output
+        }
+    }
+    return $count
+}
+
+set early [early_clock_pins 25.0]
+for {set round 1} {$round <= 6 && [llength $early]} {incr round} {
+    set buffers [lift_clock_pins $early $round]
+    estimate_parasitics -placement
+    set previous [llength $early]
+    set early [early_clock_pins 25.0]
+    puts "clock lift round $round: $buffers delay buffers for $previous registers"
+    if {[llength $early] >= $previous} {
+        error "delay buffers no longer lift the early registers"
+    }
+}
+
 # the control tree is a fraction of the core tree, so a chain of buffers
 # goes ahead of its root until the mean arrivals at the slow corner are
 # within half the plan's 30 ps
@@ -91,8 +167,14 @@ set_case_analysis 0 [get_ports scan_en]
 # from this stage's estimate to the global route, so the setup margin holds
 # most of that loss
 repair_timing -setup -setup_margin 40 -repair_tns 100
+# the platform bars the HB delay cells with every *xp* cell, but for hold
+# they give about 30 ps at FF in the area of a BUFx2 (11 ps): in a trial on
+# run 10's placement they cut the tree stage's hold buffers from 7,959 to
+# 3,336 and the global route's overflow from 270 to 0
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 30
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set_case_analysis 0 [get_ports scan_en]
 
 set_placement_padding -global -left $::env(EBP_CELL_PADDING) -right $::env(EBP_CELL_PADDING)

@@ -10,11 +10,15 @@ read_spef -corner fast $::env(EBP_SPEF_FF)
 report_corners
 
 # placement and master of every cell before the repair
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc eco_snapshot {} {
+    set before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $before
 }
+remove_fillers
+set before [eco_snapshot]
 
 # the clock leaves' edges first, then slew, then setup, then hold, with
 # scan_en free except for setup. Buffer removal crashes the resizer (signal
@@ -32,7 +36,9 @@ report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # on extracted parasitics the resizer leaves a few hold endpoints unrepaired
 # (RSZ-0064), so each of those gets a buffer of its own ahead of the pin
@@ -62,56 +68,74 @@ report_corners
 # locked neighbours left no room for the upsized cells, so legalization may
 # move any cell, and every net of a new, resized or moved cell is routed
 # again; the band's partial blockage, if any, stays out as in the final stage
-lift_blockages
-detailed_placement
+proc eco_route {before label} {
+    set block [ord::get_db_block]
+    lift_blockages
+    detailed_placement
 
-# the legalizer also takes back the mirroring of cells that it leaves in
-# place (28,500 in a trial on run 02), so those get their orientation back
-set restored 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient ne [$inst getOrient]} {
-        $inst setOrient $orient
-        $inst setLocation {*}$location
-        incr restored
-    }
-}
-puts "eco: $restored cells mirrored back"
-check_placement -verbose
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne \
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        lappend changed $inst
-    }
-}
-set touched {}
-foreach inst $changed {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
+    # the legalizer also takes back the mirroring of cells that it leaves in
+    # place (28,500 in a trial on run 02), so those get their orientation back
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        lassign [dict get $before $name] master location orient
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient ne [$inst getOrient]} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            incr restored
         }
     }
-}
-foreach net [dict values $touched] {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+    puts "eco $label: $restored cells mirrored back"
+    check_placement -verbose
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne \
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend changed $inst
+        }
     }
+    set touched {}
+    foreach inst $changed {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco $label: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "eco $label: $unrouted signal nets without wires before routing"
+    global_route -end_incremental
+    detailed_route -droute_end_iter 30 \
+        -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1
 }
-puts "eco: $unrouted signal nets without wires before routing"
-global_route -end_incremental
-detailed_route -droute_end_iter 30 \
-    -output_drc $::env(EBP_REPORTS)/6_eco_drc.rpt -verbose 1
+eco_route $before first
+
+# the second round, on the flow's extraction of the first round's routing
+source [file dirname [info script]]/eco_hold.tcl
+eco_extract first
+set endpoints [eco_hold_endpoints 3.0]
+puts "eco: [dict size $endpoints] hold endpoints under 3 ps after the first round"
+if {[dict size $endpoints]} {
+    set before [eco_snapshot]
+    global_route -start_incremental
+    set buffers [eco_hold_patch $endpoints 3.0]
+    puts "eco: $buffers buffers in the second round"
+    eco_route $before second
+    eco_extract second
+}
 write_db [file rootname $::env(EBP_OUT)]_routed.odb
 
 # fill as in the final stage

@@ -3,7 +3,7 @@
 read_db build/ebp/3_place.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] \
-    [expr {[$die xMax] + [ord::microns_to_dbu 1.296]}] [$die yMax]]
+$die init [$die xMin] [$die yMin] [expr {[$die xMax] + round([ord::microns_to_dbu 1.296])}] [$die yMax]
+$block setDieArea $die
 puts "die now [ord::dbu_to_microns [[$block getDieArea] dx]] um wide"
 write_db build/ebp/3_place.odb
