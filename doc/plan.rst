@@ -419,9 +419,9 @@ Cells
 ~~~~~
 
 The design was planned at about 48,000 placed cells and 8,500 flip-flops
-at 64 lanes (estimate). Synthesis in run 01 gave 62,415 cells, among them
-10,899 flip-flops and 257 clock gates, and run 01 placed 62,559 cells
-besides 5,098 taps. The count is above the estimate and within the
+at 64 lanes (estimate). The flow's synthesis gives 62,407 cells besides the
+eight macros (run 09 and run 10), among them 10,899 flip-flops and 257
+clock gates. The count is 30% above the estimate and within the
 specification's ceiling of 96,000 cells. Most of the extra flip-flops are
 in the tracker's 32 entries and in the lanes' row, sum and holding
 registers. Counted from the register widths of the RTL, the units come to
@@ -463,12 +463,64 @@ output ORs, the hold buffers on macro inputs (about 1,400, estimate, since
 the macros need 50 ps of hold), and the buffers of the clock trees, the
 stall tree and timing repair.
 
-``LANES`` stays at 64. At 32 lanes every row takes two cycles in the
-consume stage, which then limits the rate to 0.5 rows per cycle, so the
-throughput goal of 0.8 cannot be met. The 32-lane count would come nearer
-48,000, though only by about 2,500 cells (estimate), since every element
-keeps its accumulator and holding register and only adders and row
-registers go.
+The specification accepts 32 to 64 lanes. At 32 lanes each row takes two
+cycles and the sustained run must reach 0.4 rows per cycle, not 0.8. The
+32-lane design was not simulated for this comparison. The flow's synthesis with ``LANES`` at
+32 and nothing else changed (commit ce21bbb, synthesis only) gives 52,575
+cells, 9.5% above the estimate, against 62,415 at 64 lanes (30% above).
+Hierarchical runs of the same synthesis put the difference in the
+accumulator alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, 32 lanes
+     - Cells, 64 lanes
+   * - accumulator lanes and beat OR
+     - 17,923
+     - 28,802
+   * - miss tracker
+     - 22,422
+     - 22,422
+   * - lookup and address
+     - 6,066
+     - 6,066
+   * - unpacker
+     - 2,524
+     - 2,524
+   * - registers and AXI4-Lite engine
+     - 2,414
+     - 2,414
+   * - consume stage
+     - 2,196
+     - 2,185
+   * - queue
+     - 1,509
+     - 1,509
+   * - pass-through
+     - 1,028
+     - 1,028
+   * - output stage, reset pipelines, wrappers, top
+     - 73
+     - 73
+   * - total (hierarchical, no optimization across units)
+     - 56,155
+     - 67,023
+
+A 32-lane lane takes 529 to 563 cells and a 64-lane lane 442 or 443, since
+every element keeps its accumulator and holding register and only the
+adders and the row register are shared. The earlier figure of about 2,500
+cells saved was an estimate and is replaced by the 9,840 measured. The
+flip-flop count barely moves (10,904 at 32 lanes), and the tracker alone
+is 47% of the estimate at either width.
+
+``LANES`` stays at 64. The specification plans the lanes at 64, its limits
+hold the sustained run to 0.8 rows per cycle, the goal of the 64-lane
+configuration, and the closure milestone keeps the block at full size. At
+32 lanes the design would come materially nearer the estimate, so the
+choice is for the architects to confirm, and it is listed as an open
+item in the README.
 
 The standard cells of run 01 cover 8,144 um2 after synthesis, against a
 first estimate of 6,700 um2.
