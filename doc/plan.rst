@@ -792,8 +792,10 @@ placement puts it.
 The builder pads a gate's branch to the gate tree's deepest branch only
 coarsely. On run 09's final layout the registers behind the lane gates saw
 the edge up to 88 ps before ``clk``'s mean at SS (skew 118.5 ps), and 15
-of them, on port paths, stood 49.4 ps from the mean, over the
-specification's 47.15 ps of port skew. After the tree, the repair stage
+of them, on port paths, stood 49.4 ps from the mean. The specification's
+sign-off holds every register on a port path within 5% of the period
+(47.15 ps) of the mean arrival at every corner, because the port budgets
+count from that mean. After the tree, the repair stage
 therefore lifts every flip-flop that the placement estimate puts more than
 25 ps ahead of the mean at SS: the early flip-flops of a leaf net move onto
 an LVT delay buffer of their own on that net (``BUFx2`` for up to 8,
@@ -936,10 +938,12 @@ netlist cannot move it: a die of 164.160 by 205.200 um (1.25 times its
 width exactly, 33,686 um2 against the specification's 33,952 um2), a core
 of 159.840 by 200.880 um inside the 2.16 um margin, whose width is a
 multiple of the site and the M5 pitch (0.432 um) and whose height is a
-multiple of the row and the M4 pitch (2.16 um). The synthesized netlist
+multiple of 2.16 um, eight rows of 0.270 um and a whole number of M4
+tracks. The neighbouring outlines on that grid fill 53.36% and 55.72%. The synthesized netlist
 fills 54.52% of that core (run 10's floorplan log). The floorplan check
 (``make check-floorplan``) fails on a die more than one row (0.270 um) away
-from 1.25 times its width.
+from 1.25 times its width, and on a floorplan utilization outside 52% to
+57%.
 
 Placement
 ~~~~~~~~~

@@ -25,6 +25,7 @@ set before [eco_snapshot]
 # 11 in stitchTrees) on extracted parasitics, so it is left out.
 global_route -start_incremental
 source [file dirname [info script]]/eco_clock.tcl
+set rehung [eco_clock_rehang]
 eco_clock_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
@@ -68,7 +69,7 @@ report_corners
 # locked neighbours left no room for the upsized cells, so legalization may
 # move any cell, and every net of a new, resized or moved cell is routed
 # again; the band's partial blockage, if any, stays out as in the final stage
-proc eco_route {before label} {
+proc eco_route {before label {nets {}}} {
     set block [ord::get_db_block]
     lift_blockages
     detailed_placement
@@ -106,6 +107,11 @@ proc eco_route {before label} {
             }
         }
     }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
     foreach net [dict values $touched] {
         odb::dbWire_destroy [$net getWire]
     }
@@ -121,7 +127,7 @@ proc eco_route {before label} {
     detailed_route -droute_end_iter 30 \
         -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1
 }
-eco_route $before first
+eco_route $before first $rehung
 
 # the second round, on the flow's extraction of the first round's routing
 source [file dirname [info script]]/eco_hold.tcl

@@ -51,3 +51,71 @@ proc eco_clock_repair {} {
     puts "eco: $resized clock buffer sizes changed, $left clock nets still over the limit"
     return $left
 }
+
+# the tree builder can leave a flip-flop on a branch net that also feeds
+# tree buffers. In run 10 tracker.response_data[3] hung 46 um from its
+# branch buffer and saw 136 ps at TT. Such a flip-flop moves to the nearest
+# leaf below the same branch (a net of flip-flops and the tree's dummy
+# loads), and both nets are routed again.
+proc eco_clock_leaf {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        set output [$inst getFirstOutput]
+        if {![$master isSequential] && ($output eq "NULL" || [$output getNet] eq "NULL")} continue
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc eco_clock_rehang {} {
+    global eco_clock_slew_limit
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set leaves {}
+        set flops {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set output [[$inst getFirstOutput] getNet]
+                if {$output ne "NULL" && [eco_clock_leaf $output]} {
+                    lappend leaves [list $inst $output]
+                }
+            } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+                lappend flops $pin
+            }
+        }
+        if {![llength $leaves] || ![llength $flops]} continue
+        foreach pin $flops {
+            set name "[string map {\\ {}} [[$pin getInst] getName]]/[[$pin getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew <= $eco_clock_slew_limit} continue
+            lassign [[$pin getInst] getLocation] x y
+            set best ""
+            set best_distance inf
+            foreach leaf $leaves {
+                lassign $leaf buffer output
+                lassign [$buffer getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$distance < $best_distance} {
+                    set best $output
+                    set best_distance $distance
+                }
+            }
+            $pin disconnect
+            $pin connect $best
+            dict set nets [$net getName] $net
+            dict set nets [$best getName] $best
+            puts [format "eco: %s at %.1f ps moves from %s to leaf %s, %.1f um away" $name $slew \
+                [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+        }
+    }
+    return [dict values $nets]
+}
