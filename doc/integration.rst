@@ -285,7 +285,9 @@ into ``build/ebp/views``. The small text views are committed under
    * - Liberty, SS and FF
      - ``views/ebp_slow.lib``, ``views/ebp_fast.lib``
      - port timing of each corner, each written in a session with that corner
-       alone and without the port drivers of the SDC; see the limits below
+       alone and with the port drivers of the SDC, whose delay into each pin,
+       as a top that reads the model times it, is taken back out of the
+       arcs; see the limits below
    * - Netlist
      - ``ebp.v`` (built)
      - the final netlist with scan

@@ -84,10 +84,13 @@ foreach command {create_clock set_clock_uncertainty set_propagated_clock set_dri
 }
 
 # one corner and one mode in the session, so that the model holds that
-# corner's delays alone, and without the input drivers, which
-# write_timing_model would count into every arc
+# corner's delays alone. the SDC is read as sign-off reads it, with the chip's
+# driver on every input, so that at_mean_arrival picks its register from the
+# latencies that sign-off measures, and write_timing_model times every arc
+# under the driver's slew and its delay into the port's wired net; the top
+# that reads the model adds the driver again, which the tables give back
+# below. the driver goes ahead of the loads in the mode's SDC for the models.
 set ::clock_tree_built 1
-set ::timing_view 1
 read_constraints
 read_spef $views/ebp_[dict get {slow SS fast FF} $corner].spef
 if {$mode eq "func"} {
@@ -96,14 +99,10 @@ if {$mode eq "func"} {
     file delete $views/model_$corner.lib
 }
 
-# clock arrival at the register that each port budget counts from, with the
-# chip's driver on every input; the driver goes ahead of the loads in the
-# mode's SDC for the models. the register is the reference pin that the SDC
-# named when it was read, as sign-off reads it, because at_mean_arrival
-# chooses another register once the parasitics are in.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set driver [lindex $recorded end]
-set recorded [linsert [lrange $recorded 0 end-1] [lsearch -index 0 $recorded set_load] $driver]
+# clock arrival at the register that each port budget counts from. the
+# register is the reference pin that the SDC named when it was read, as
+# sign-off reads it, because at_mean_arrival chooses another register once
+# the parasitics are in.
 set references {}
 foreach entry [lsearch -all -inline -index 0 $recorded set_input_delay] {
     set words [lmap word [lindex $entry 1] {lindex $word 1 0}]
@@ -157,6 +156,64 @@ proc derate_shift {pin clock property sign} {
     return $shift
 }
 
+# the delay (ps) of the chip's driver into each input as the top that reads
+# the model times it: into the pin's capacitance, lumped. it is the late
+# arrival at a load of the port less that at the port, whose arrival leaves
+# the driver out, under the lumped-capacitance delay calculator, which has no
+# wire delay; {port {rise ps fall ps}}. the model gives each pin one
+# capacitance, the larger, so the top's driver has the late delay on early
+# paths too. the calculator stays for the rest of the session, which times
+# nothing more
+proc top_driver_delays {} {
+    set_delay_calculator lumped_cap
+    sta::worst_slack_cmd max
+    set delays {}
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        set load ""
+        set pins [$pin connected_pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {$load eq "" && [$other is_leaf] && [$other is_load]} {
+                set load $other
+            }
+        }
+        $pins finish
+        foreach edge {rise fall} {
+            set delay 0.0
+            if {$load ne ""} {
+                set at_load [get_property $load arrival_max_$edge]
+                set at_port [get_property $pin arrival_max_$edge]
+                if {[string is double -strict $at_load] && [string is double -strict $at_port] \
+                        && abs($at_load) < 1e6 && abs($at_port) < 1e6} {
+                    set delay [expr {$at_load - $at_port}]
+                }
+            }
+            dict set delays [get_full_name $port] $edge $delay
+        }
+    }
+    return $delays
+}
+
+# the top's own driver delay taken out of an arc's table: a data input's from
+# its constraints, counted against the clock pin's, and the clock pin's from
+# the clock-to-output arcs and from its insertion delay
+proc driver_delay {port edge} {
+    return [expr {[dict exists $::drivers $port $edge] ? [dict get $::drivers $port $edge] : 0.0}]
+}
+
+proc driver_shift {pin clock property} {
+    lassign [split $property _] side edge
+    switch -- $side {
+        setup {set shift [expr {[driver_delay $clock rise] - [driver_delay $pin $edge]}]}
+        hold {set shift [expr {[driver_delay $pin $edge] - [driver_delay $clock rise]}]}
+        late - early {set shift [expr {-[driver_delay $clock rise]}]}
+        tree {set shift [expr {-[driver_delay $clock $edge]}]}
+    }
+    dict lappend ::driver_shifts $side $shift
+    return $shift
+}
+
 proc shift_tables {lines shifts} {
     set table ""
     set shifted {}
@@ -180,6 +237,11 @@ proc shift_tables {lines shifts} {
 # the earliest arrival without derates.
 proc derated_arcs {pin lines} {
     set text [join $lines \n]
+    # a clock pin's insertion delay, which the top's driver adds to as well
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $text]} {
+        return [shift_tables $lines [dict create cell_rise [driver_shift $pin $pin tree_rise] \
+            cell_fall [driver_shift $pin $pin tree_fall]]]
+    }
     if {![regexp {timing_type : (\w+);} $text -> type] || $type ni {setup_rising hold_rising rising_edge}} {
         return $lines
     }
@@ -189,20 +251,24 @@ proc derated_arcs {pin lines} {
     set typed [expr {[lsearch -glob $lines "*timing_type :*"] + 1}]
     switch -- $type {
         setup_rising {
-            return [shift_tables $lines [dict create rise_constraint [derate_shift $pin $clock slack_max_rise 1] \
-                fall_constraint [derate_shift $pin $clock slack_max_fall 1]]]
+            return [shift_tables $lines [dict create \
+                rise_constraint [expr {[derate_shift $pin $clock slack_max_rise 1] + [driver_shift $pin $clock setup_rise]}] \
+                fall_constraint [expr {[derate_shift $pin $clock slack_max_fall 1] + [driver_shift $pin $clock setup_fall]}]]]
         }
         hold_rising {
-            return [shift_tables $lines [dict create rise_constraint [derate_shift $pin $clock slack_min_rise -1] \
-                fall_constraint [derate_shift $pin $clock slack_min_fall -1]]]
+            return [shift_tables $lines [dict create \
+                rise_constraint [expr {[derate_shift $pin $clock slack_min_rise -1] + [driver_shift $pin $clock hold_rise]}] \
+                fall_constraint [expr {[derate_shift $pin $clock slack_min_fall -1] + [driver_shift $pin $clock hold_fall]}]]]
         }
         rising_edge {
-            set late [shift_tables $lines [dict create cell_rise [derate_shift $pin $clock slack_max_rise -1] \
-                cell_fall [derate_shift $pin $clock slack_max_fall -1]]]
+            set late [shift_tables $lines [dict create \
+                cell_rise [expr {[derate_shift $pin $clock slack_max_rise -1] + [driver_shift $pin $clock late_rise]}] \
+                cell_fall [expr {[derate_shift $pin $clock slack_max_fall -1] + [driver_shift $pin $clock late_fall]}]]]
             set early {}
             foreach edge {rise fall} {
                 set spread [expr {[dict get $::nominal $pin arrival_max_$edge] - [dict get $::nominal $pin arrival_min_$edge]}]
-                dict set early cell_$edge [expr {-[derate_shift $pin $clock slack_min_$edge 1] - $spread}]
+                dict set early cell_$edge [expr {-[derate_shift $pin $clock slack_min_$edge 1] - $spread \
+                    + [driver_shift $pin $clock early_$edge]}]
             }
             set early [shift_tables $lines $early]
             set late [linsert $late $typed "        when : \"$clock\";" "        sdf_cond : \"$clock == 1'b1\";"]
@@ -226,6 +292,8 @@ if {$mode eq "func"} {
         puts "views: $corner $clock budgets from [get_full_name $pin], early and late [dict get $derated_arrivals $clock]\
             ps, without derates [dict get $nominal_arrivals $clock] ps"
     }
+    set drivers [top_driver_delays]
+    set driver_shifts {}
     set shifts {}
     set unshifted 0
     set patched {}
@@ -250,6 +318,14 @@ if {$mode eq "func"} {
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
     }
     puts "views: $corner arcs left unshifted, without a timed path: $unshifted"
+    dict for {clock pin} $references {
+        puts [format "views: %s driver into %s as the top times it, %.2f ps rise" $corner $clock \
+            [driver_delay $clock rise]]
+    }
+    dict for {side values} $driver_shifts {
+        puts [format "views: %s driver shift %s from %.2f to %.2f ps over %d arcs" $corner $side \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+    }
 
     # the supply pins become pg pins, so that they are not read as signal inputs
     regexp {nom_voltage\s*:\s*([0-9.]+);} $liberty -> volts
