@@ -129,18 +129,24 @@ proc eco_route {before label {nets {}}} {
 }
 eco_route $before first $rehung
 
-# the second round, on the flow's extraction of the first round's routing
+# further rounds on the flow's extraction of the last round's routing. In
+# run 10 the second round's 13 buffers at the staging memory's data pins
+# left a neighbouring pin of that edge at -4.0 ps at FF once its nets were
+# routed again, so the rounds go on, each with 6 ps of margin, until the
+# worst hold endpoint has 1 ps or the fourth round has been routed
 source [file dirname [info script]]/eco_hold.tcl
 eco_extract first
-set endpoints [eco_hold_endpoints 3.0]
-puts "eco: [dict size $endpoints] hold endpoints under 3 ps after the first round"
-if {[dict size $endpoints]} {
+for {set round 2} {$round <= 4} {incr round} {
+    set endpoints [eco_hold_endpoints 6.0]
+    set worst [expr {[dict size $endpoints] ? [tcl::mathfunc::min {*}[dict values $endpoints]] : 6.0}]
+    puts [format "eco: %d hold endpoints under 6 ps before round %d, worst %.1f ps" [dict size $endpoints] $round $worst]
+    if {$worst >= 1.0} break
     set before [eco_snapshot]
     global_route -start_incremental
-    set buffers [eco_hold_patch $endpoints 3.0]
-    puts "eco: $buffers buffers in the second round"
-    eco_route $before second
-    eco_extract second
+    set buffers [eco_hold_patch $endpoints 6.0]
+    puts "eco: $buffers buffers in round $round"
+    eco_route $before round$round
+    eco_extract round$round
 }
 write_db [file rootname $::env(EBP_OUT)]_routed.odb
 

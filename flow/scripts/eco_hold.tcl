@@ -24,9 +24,7 @@ proc eco_extract {label} {
         read_spef -corner $corner $spef
     }
     puts "eco: extracted after $label"
-    unset_case_analysis [get_ports scan_en]
     report_corners
-    set_case_analysis 0 [get_ports scan_en]
 }
 
 # endpoints under the margin at either corner, with scan_en free
