@@ -358,3 +358,121 @@ items D1 to D9 with their failing cases.
      - sign-off ``ir``
      - open, noted in the integration notes
 
+Run 09 was read again for the misses that it left, with three items added
+to the closure (C8 to C10). The changed parts of the specification
+(Outline, and the Clock tree's lift of early flip-flops) were given, with the
+requirements alone, to one reader who had no part in them, who reported
+items E1 to E13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The outline's utilization was not derived on its grid.
+     - minor
+     - The Outline section gives 54.52% and the neighbouring outlines'
+       53.36% and 55.72%, and the floorplan check's window of 52% to 57%.
+     - ``make check-floorplan``
+     - done
+   * - E2
+     - The height grid was called the row; the row is 0.270 um. The 33,952 um2
+       area was said to be the requirements', which give no area.
+     - minor
+     - The grid is 2.16 um, eight rows and whole M4 tracks. The area is the
+       specification's goal in its limits, run 09's die, and the fixed die
+       stays under it (33,686 um2).
+     - reading
+     - done
+   * - E3
+     - The macro plan is drawn on the first estimate's core of 154.3 by
+       192.8 um.
+     - minor
+     - The placement script adds the extra width to the channels and the
+       east strip, as the Placement section says. The drawing was not redone.
+     - ``make check-floorplan`` (macro sides, channels, band)
+     - open
+   * - E4
+     - The port-skew rule and its reference were not stated, and a late
+       port register is not bounded by the lift.
+     - serious
+     - The rule (every register on a port path within 5% of the period of
+       the mean at every corner) is stated. Late flip-flops are not moved,
+       so the late side is measured, not built to a bound.
+     - sign-off ``clocks`` in run 10
+     - see run 10
+   * - E5
+     - No delay was given for a lift buffer, and a flip-flop just over the
+       threshold can land late.
+     - minor
+     - Each round measures the result, so a flip-flop that lands late is
+       seen in the figures. Run 10 lifted the earliest from 55.2 to 25.0 ps
+       early in four rounds.
+     - the tree stage's log in run 10
+     - done
+   * - E6
+     - Flip-flops left on a lightened leaf can become early, and the rounds
+       were said to repeat on the new nets only.
+     - serious
+     - Each round measures every flip-flop again (the text said less than
+       the script does), and the text is corrected.
+     - the tree stage's log in run 10
+     - done
+   * - E7
+     - The lift works on the placement estimate, whose skew differed from
+       the extraction's by more than the margin to the limit.
+     - serious
+     - Port skew is judged by sign-off on the extracted layout at every
+       corner, before and after the repair.
+     - sign-off ``clocks`` in run 10
+     - see run 10
+   * - E8
+     - A lifted flip-flop takes hold from paths out of unlifted neighbours.
+     - minor
+     - Hold repair runs after the lift at both corners with the scan enable
+       free, and again on the routed database in two rounds.
+     - sign-off ``slack`` in both modes in run 10
+     - see run 10
+   * - E9
+     - The control clock's match had two numbers (15 ps and 30 ps).
+     - minor
+     - 15 ps is the tree stage's aim at SS, and 30 ps the plan's limit that
+       ``make check-clocks`` applies at SS and FF.
+     - ``make check-clocks``
+     - see run 10
+   * - E10
+     - The memories' clock pins against the lifted mean were not given.
+     - minor
+     - ``make check-clocks`` reports each memory's insertion against the
+       mean.
+     - ``make check-clocks`` in run 10
+     - see run 10
+   * - E11
+     - Clock slew was held at TT only, and leaf sizes were not stated.
+     - minor
+     - The limit is the specification's at TT, and the tree stage and the
+       repair build to 75 ps at SS. A leaf holds up to 24 flip-flops. Run 10
+       found one flip-flop left on a branch net (136 ps at TT), which the
+       repair now moves to a leaf.
+     - sign-off ``clocks``
+     - see run 10
+   * - E12
+     - No insertion or skew aim was set for the lifted tree.
+     - minor
+     - The closure's aims (300 ps and 50 ps at SS) stand, and run 10's
+       figures are given against them.
+     - ``make check-clocks`` in run 10
+     - see run 10
+   * - E13
+     - Both sections narrate runs.
+     - minor
+     - The history stays in the runs' records. The sections keep the run
+       that each figure came from.
+     - reading
+     - open

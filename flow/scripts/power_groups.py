@@ -4,7 +4,7 @@ import csv
 import re
 import tomllib
 
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|delaybuf_|ctl_clk_delay)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|delaybuf_|ctl_clk_delay|clk_root|memory_clock_|clock_lift_)")
 REPAIR_NAMES = re.compile(r"^(place|wire|load_slew|eco_slew|rebuffer|split|clone|input|output|max_|fanout|gain|eco)")
 REGISTER_CELLS = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 GROUPS = ["clock tree", "registers", "hold buffers", "other repair buffers", "other logic", "macros"]
@@ -17,7 +17,7 @@ def group_of(name, cell):
         return "clock tree"
     if REGISTER_CELLS.match(cell):
         return "registers"
-    if name.startswith("hold"):
+    if name.startswith(("hold", "eco_hold_", "eco_late_hold_")):
         return "hold buffers"
     if REPAIR_NAMES.match(name) and re.match(r"^(BUF|INV|HB)", cell):
         return "other repair buffers"
