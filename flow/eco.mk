@@ -21,10 +21,11 @@ $(EBP_PRE)/parasitics/SS.spef $(EBP_PRE)/parasitics/FF.spef &: $(EBP_BUILD)/6_fi
 eco: $(EBP_ECO)/6_final.gds
 
 $(EBP_ECO)/6_final.odb: export EBP_CORNERS = slow fast
-$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
+$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
 	mkdir -p $(EBP_ECO) $(EBP_BUILD)/logs $(EBP_REPORTS)
 	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef \
 		$(EBP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco.log
+	set -o pipefail; EBP_IN=$@ EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/eco_setup.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco_setup.log
 
 $(EBP_ECO)/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
 	mkdir -p $(EBP_ECO)

@@ -1,0 +1,19 @@
+source [file dirname [info script]]/open.tcl
+set ::clock_tree_built 1
+read_constraints
+
+# the hold rounds route again and buffer, so setup at SS can fall under zero
+# after the repair's own estimate had it met (-5.1 ps at the first round's
+# extraction in run 10). On the flow's extraction of the final routing, the
+# cells of the paths still under 5 ps get their SLVT twins by a plain master
+# swap, which keeps every wire on its pin, so nothing is routed again
+source [file dirname [info script]]/eco_hold.tcl
+source [file dirname [info script]]/eco_vt.tcl
+eco_extract final
+eco_vt_repair 5
+
+set final [file rootname $::env(EBP_OUT)]
+write_db $final.odb
+write_def $final.def
+write_verilog $final.v
+write_sdc -no_timestamp $final.sdc
