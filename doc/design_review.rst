@@ -228,18 +228,19 @@ items D1 to D9 with their failing cases.
      - serious
      - SLVT tree buffers, a ``BUFx16f`` at the pin, and a buffer of its own
        for each memory clock pin (Clock tree in the specification).
-     - run 08 trials, ``make check-clocks`` in run 09
-     - run 09: 352.6 ps mean insertion at SS (402.4 before), skew 118.5 ps (80.8 before), open
+     - run 08 trials, ``make check-clocks`` in runs 09 and 10
+     - run 10: 348.6 ps mean insertion at SS, skew 38.6 ps after the lift of early flip-flops (run 09: 352.6 and 118.5 ps); insertion open against 300 ps
    * - C2
      - About 9,600 hold buffers: 3,650 on input ports, 2,960 on macro
        inputs and 2,222 on scan inputs (run 08).
      - serious
      - The memories' clock pins no longer hang at the end of register
-       leaves. Moving the input ports' leaves earlier was tried and taken
-       back (D2), and reordering the chains saved 7% for 47% more scan
-       wiring and was not adopted.
-     - ``make hold-report`` in run 09
-     - run 09: 8,342 hold buffers in the final layout (9,603 before), open
+       leaves, and hold repair may use the HB delay cells, which give about
+       three times a ``BUFx2``'s delay for its area. Moving the input ports'
+       leaves earlier was tried and taken back (D2), and reordering the
+       chains saved 7% for 47% more scan wiring and was not adopted.
+     - ``make hold-report`` in runs 09 and 10, trials A and B in run 10
+     - run 10: 3,336 at the tree stage and 3,856 in the final layout (run 09: 7,777 and 8,342); hold passes at every corner in both modes
    * - C3
      - Static drop 7.19% and 7.54%, worst at the queue register file, with
        a grid laid before the current was known.
@@ -247,8 +248,8 @@ items D1 to D9 with their failing cases.
      - M8 and M9 as a dense mesh under a stated pad model, the register
        file's M5 straps five times denser, source points from the pad model
        (Power grid in the specification, Power in the integration notes).
-     - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, run 09
-     - run 09: 2.04% and 2.07%, passed
+     - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, runs 09 and 10
+     - run 10: VDD 5.82% on one row piece between the west strip's macros, VSS 2.37%, open
    * - C4
      - Setup read +12.6 ps at placement, -46.6 ps at global route and
        -88.3 ps at sign-off, and the flow's own extraction +94.7 ps against
@@ -258,8 +259,8 @@ items D1 to D9 with their failing cases.
        sign-off's cut resistances in the flow's extraction, one SPEF read
        into each corner, SLVT swaps in the repair stage, larger repair
        margins. The worst path's slow edges are sizing, so the RTL stays.
-     - run 08 trials, run 09
-     - run 09: the flow read -231.0 ps after routing where sign-off read -231 ps; the repair closed setup at every corner
+     - run 08 trials, runs 09 and 10
+     - run 10: the flow read -177.3 ps after routing and sign-off -177.3 ps; the repair's rounds on the flow's extraction and one SLVT swap closed setup at every corner
    * - C5
      - Run 07's record blamed the SLVT pin shapes for 21 open nets, which
        are identical to LVT's.
@@ -280,10 +281,37 @@ items D1 to D9 with their failing cases.
        data pins and their hold buffers, and one marker beside
        ``cache[0].memory.ram`` after the repair.
      - minor
-     - Fewer hold buffers at the south edge (C2). The marker was not
-       analysed further.
-     - run 09's global route and router
-     - run 09: 156 overflows at the south edge, open; 0 markers before and after the repair
+     - Fewer hold buffers at the south edge (C2): the HB delay cells took
+       the AXI4 inputs' hold buffers from 1,615 to 706 at the tree stage.
+       The marker was not analysed further.
+     - run 10's global route, router and repair rounds
+     - run 10: 0 overflows; 0 markers after the detailed route and after each of the repair's three routes
+   * - C8
+     - The die was 165.456 by 205.200 um, 1.240 times taller than wide,
+       because the floorplan script snapped the width and height apart.
+     - minor
+     - The floorplan script fixes the die at 164.160 by 205.200 um (core
+       159.840 by 200.880 um), and the floorplan check fails on a die more
+       than one row from 1.25.
+     - ``make check-floorplan`` and its planted fault
+     - run 10: die 1.2500 times its width, 54.52% at the floorplan, passed
+   * - C9
+     - The choice of 64 lanes rested on a misread throughput goal (0.4 rows
+       per cycle at 32 lanes, not 0.8).
+     - minor
+     - Synthesis at 32 lanes measured 52,575 cells against 62,415, all of
+       the difference in the accumulator. 64 lanes stays, as planned and
+       as the limits' 0.8 rows per cycle holds, with the choice left to
+       the architects (Cells in the specification).
+     - the flow's synthesis at 32 lanes in run 10
+     - open for the architects
+   * - C10
+     - The stall report gave setup and hold at SS only.
+     - minor
+     - ``make check-stall`` reports setup and hold at SS and FF, and the
+       README gives all four.
+     - ``make check-stall`` in run 10
+     - run 10: setup +127.3 ps at SS and +461.4 ps at FF, hold +40.1 ps at SS and +14.2 ps at FF, at most 6 buffers and inverters
    * - D1
      - The tree was chosen on placement estimates whose skew was 52.0 ps
        where the extracted layout read 80.8 ps, so the candidates' small
@@ -406,7 +434,7 @@ items E1 to E13.
        the mean at every corner) is stated. Late flip-flops are not moved,
        so the late side is measured, not built to a bound.
      - sign-off ``clocks`` in run 10
-     - see run 10
+     - run 10: 24.2 ps at SS, passed
    * - E5
      - No delay was given for a lift buffer, and a flip-flop just over the
        threshold can land late.
@@ -431,28 +459,28 @@ items E1 to E13.
      - Port skew is judged by sign-off on the extracted layout at every
        corner, before and after the repair.
      - sign-off ``clocks`` in run 10
-     - see run 10
+     - run 10: 24.2, 18.9 and 16.2 ps at SS, TT and FF, passed
    * - E8
      - A lifted flip-flop takes hold from paths out of unlifted neighbours.
      - minor
      - Hold repair runs after the lift at both corners with the scan enable
        free, and again on the routed database in two rounds.
      - sign-off ``slack`` in both modes in run 10
-     - see run 10
+     - run 10: hold +2.9 ps at FF in both modes, passed
    * - E9
      - The control clock's match had two numbers (15 ps and 30 ps).
      - minor
      - 15 ps is the tree stage's aim at SS, and 30 ps the plan's limit that
        ``make check-clocks`` applies at SS and FF.
      - ``make check-clocks``
-     - see run 10
+     - run 10: +11.3 ps at SS, -18.5 ps at FF, passed
    * - E10
      - The memories' clock pins against the lifted mean were not given.
      - minor
      - ``make check-clocks`` reports each memory's insertion against the
        mean.
      - ``make check-clocks`` in run 10
-     - see run 10
+     - run 10: memories at 364.8 to 378.3 ps against a mean of 348.6 ps at SS
    * - E11
      - Clock slew was held at TT only, and leaf sizes were not stated.
      - minor
@@ -461,14 +489,14 @@ items E1 to E13.
        found one flip-flop left on a branch net (136 ps at TT), which the
        repair now moves to a leaf.
      - sign-off ``clocks``
-     - see run 10
+     - run 10: 44.1 ps at TT, passed
    * - E12
      - No insertion or skew aim was set for the lifted tree.
      - minor
      - The closure's aims (300 ps and 50 ps at SS) stand, and run 10's
        figures are given against them.
      - ``make check-clocks`` in run 10
-     - see run 10
+     - run 10: 348.6 ps (open) and 38.6 ps of skew
    * - E13
      - Both sections narrate runs.
      - minor

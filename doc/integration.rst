@@ -85,7 +85,7 @@ for setup and 28 ps for hold), because the two domains exchange
 single-cycle paths inside the macro. Both clocks are timed as driven by
 ``BUFx4_ASAP7_75t_R``. The chip's clock tree must balance the copies'
 clock pins to its own registers with the mean insertion delay of each
-clock inside the macro, measured by sign-off on run 09's final layout:
+clock inside the macro, measured by sign-off on run 10's final layout:
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +95,13 @@ clock inside the macro, measured by sign-off on run 09's final layout:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 352.6
-     - 275.6
-     - 233.5
+     - 348.6
+     - 272.6
+     - 230.9
    * - ``ctl_clk``
-     - 359.0
-     - 267.1
-     - 212.6
+     - 359.9
+     - 267.3
+     - 212.4
 
 The Liberty models carry these delays in their arcs.
 
@@ -166,8 +166,9 @@ must leave each port at least the time below and drive and load it no harder.
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
 
-The slack of each port group on run 09's final layout, flat with
-sign-off's parasitics (the flat side of ``make check-model``), in ps:
+The slack of each port group on run 10's final layout, flat with the
+views' parasitics (the flat side of ``make check-model``, whose SPEF equals
+sign-off's), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -178,87 +179,86 @@ sign-off's parasitics (the flat side of ``make check-model``), in ps:
      - Hold at SS
      - Hold at FF
    * - ``s_off_`` inputs
-     - 264.7
-     - 398.9
-     - 40.4
-     - -2.9
+     - 253.7
+     - 385.6
+     - 54.2
+     - 10.9
    * - ``s_off_`` outputs
-     - 333.5
-     - 417.5
-     - 166.1
-     - 94.4
+     - 344.9
+     - 427.5
+     - 155.6
+     - 86.1
    * - ``s_idx_`` inputs
-     - 207.4
-     - 361.6
-     - 27.0
-     - -4.7
+     - 161.5
+     - 342.4
+     - 59.2
+     - 15.6
    * - ``s_idx_`` outputs
-     - 383.5
-     - 449.3
-     - 121.3
-     - 66.9
+     - 402.3
+     - 457.2
+     - 104.0
+     - 59.9
    * - ``pt_in_`` inputs
-     - 296.0
-     - 389.3
-     - 28.9
-     - -3.8
+     - 216.9
+     - 354.0
+     - 45.1
+     - 6.4
    * - ``pt_out_`` outputs
-     - 169.3
-     - 317.4
-     - 125.5
-     - 70.4
+     - 222.1
+     - 340.6
+     - 100.7
+     - 57.7
    * - ``m_out_`` inputs
-     - 249.2
-     - 393.4
-     - 65.3
-     - 10.4
+     - 251.7
+     - 384.7
+     - 68.8
+     - 17.4
    * - ``m_out_`` outputs
-     - 85.7
-     - 245.9
-     - 102.5
-     - 49.3
+     - 88.1
+     - 241.1
+     - 95.3
+     - 51.9
    * - ``m_axi_`` inputs
-     - 42.8
-     - 208.5
-     - 23.8
-     - -9.1
+     - 44.0
+     - 219.4
+     - 36.0
+     - 5.3
    * - ``m_axi_`` outputs
-     - 210.5
-     - 315.2
-     - 123.1
-     - 69.7
+     - 261.8
+     - 340.3
+     - 103.0
+     - 59.4
    * - ``s_ctl_`` inputs
-     - 589.0
-     - 741.8
-     - 35.1
-     - 10.2
+     - 588.6
+     - 746.1
+     - 33.1
+     - 11.0
    * - ``s_ctl_`` outputs
-     - 683.9
-     - 804.4
-     - 107.1
-     - 52.3
+     - 750.9
+     - 831.2
+     - 109.2
+     - 52.9
    * - ``resets`` inputs
-     - 159.3
-     - 274.1
-     - 13.3
-     - -4.1
+     - 76.5
+     - 239.8
+     - 53.8
+     - 14.6
    * - ``scan`` inputs
-     - 188.2
-     - 275.7
-     - 9.4
-     - 2.3
+     - 168.3
+     - 271.6
+     - 32.2
+     - 8.0
    * - ``scan`` outputs
-     - 132.3
-     - 243.3
-     - 165.1
-     - 85.9
+     - 154.3
+     - 242.5
+     - 132.8
+     - 69.9
 
-These figures come from the project's own flat timing, which reads the
-input hold of some groups a few ps lower than sign-off, which found one
-endpoint under 0 at FF (a scan input at -6.3 ps).
+Every group meets its budget at both corners. The lowest margins are the
+AXI4 inputs' setup at SS (44.0 ps) and hold at FF (5.3 ps).
 
 Sign-off limits the skew of the macro's port registers against the mean
-clock arrival to 5% of the period (47.15 ps for ``clk``). On run 09 it is 49.4 ps at SS on 15 port registers, lane registers behind their gates, and within the limit at TT and FF.
+clock arrival to 5% of the period (47.15 ps for ``clk``). On run 10 it is 24.2 ps at SS, 18.9 ps at TT and 16.2 ps at FF.
 
 Hand-off views
 --------------
@@ -356,7 +356,7 @@ Liberty power plus the specification's figure (3.0 mW for each 256x128 and
 64x256 macro, 1.0 mW for the 256x32 and 128x64), which makes the memory
 figures pessimistic.
 
-Measured on run 09's final layout at TT with the activity of the sustained
+Measured on run 10's final layout at TT with the activity of the sustained
 run (``flow/scripts/power_groups.py`` on sign-off's instance table):
 
 .. list-table::
@@ -365,35 +365,39 @@ run (``flow/scripts/power_groups.py`` on sign-off's instance table):
    * - Group
      - mW
    * - clock tree and gates
-     - 17.1
+     - 16.9
    * - flip-flops
      - 13.5
    * - hold buffers
-     - 1.5
+     - 0.4
    * - other repair buffers
      - 4.5
    * - other logic
-     - 6.3
+     - 6.1
    * - memories (Liberty)
      - 27.2
 
-Sign-off's total is 90.1 mW, with the specification's 20 mW for the
-memories on top of their Liberty power. The macro's own drop is 2.04% on
-``VDD`` (14.3 mV) and 2.07% on ``VSS`` (14.5 mV) at 0.70 V, so about 0.9% of
-the 3% is left to the package, the bumps and the chip's grid. The drop was
-analysed for the pad grid at the offsets given above only; copies in MX see
-the pads at other heights over the same uniform mesh.
+Sign-off's total is 88.5 mW, with the specification's 20 mW for the
+memories on top of their Liberty power. The macro's own drop on run 10's
+layout is 5.82% on ``VDD`` (40.8 mV), on one row piece between the west
+strip's macros, and 2.37% on ``VSS`` (16.6 mV) at 0.70 V. ``VDD`` is over the
+3% and leaves the chip's grid nothing, so the grid of this release is not
+ready for the chip (run 09's wider die read 2.04% and 2.07%). The drop was
+analysed for the pad grid at the offsets given above only; copies in MX
+see the pads at other heights over the same uniform mesh.
 
 Known limits and open items
 ---------------------------
 
-- Hold at FF misses by 6.3 ps on one scan input (run 09), so shift at FF
-  has that one path short. Functional hold passes everywhere else.
-- Port register skew at SS is 49.4 ps against sign-off's 47.15 ps (run 09).
-- The Liberty models differ from flat timing by up to 7.4 ps (run 09);
-  budgets timed at the top from the models carry that error.
+- The final layout of run 10 lacks the router's patch wires, which the
+  repair's extraction dropped: sign-off counts 29,408 router markers and
+  17,201 deck markers, and the GDS lacks 11 M2 wire ends. The layout is not
+  ready for tape-out.
+- The static drop on ``VDD`` is 5.82% on one row piece in the west strip
+  (run 10).
 - The SRAM macros have typical timing views only, so every figure that
   involves them is an estimate, and their layouts are empty cells in the
   GDS.
-- Global routing overflowed 156 times at the south edge before detailed
-  routing cleared it (run 09).
+- The timing models agree with flat timing within 2.85 ps (run 10); their
+  arcs are written under the SDC's port drivers, whose delay into each pin
+  is taken back out, so a top adds its own driver once.

@@ -1,33 +1,32 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``ebp`` hands over the views of run 09, a ``make signoff``
-from a clean clone of commit 1576c79 with an empty ``build/`` at 8
-threads, started at 2026-12-24 22:29 UTC. Three later commits were pulled
-into the clone before the stages they touch began: 08ad44a (the tree
-stage), 549d9f5 and a5a40d4 (the views) and 2958d09 (sign-off's
-release-only faults and the pending list). The release commit adds the
-views that run 09 built, the records and the documents, and changes no
-input of the flow, so ``make signoff`` on it rebuilds run 09's layout.
+Release 1.0 of ``ebp`` hands over the views of run 10, a ``make signoff``
+from a clean clone of commit ce21bbb with an empty ``build/`` at 8
+threads, started at 2026-12-25 02:40 UTC, into which the later flow
+commits were pulled before the stages they touch began (see
+``runs/10-release.rst``). Every stage's inputs equal those of a clean run
+of 34acfc5. The release commit adds the views that run 10 built (3310a6f),
+the records and the documents, and changes no input of the flow.
 
 Verdict
 -------
 
-The design is not signed off. Run 09's sign-off ended in SIGNOFF FAIL:
-26 checks passed, and three failed:
+The design is not signed off. Run 10's sign-off ended in SIGNOFF FAIL:
+25 checks passed, among them ``slack`` (setup and hold at every corner in
+both modes, setup +7.5 ps at SS, hold +2.9 ps at FF), ``clocks`` (port
+skew 24.2 ps at SS, clock slew 44.1 ps at TT), ``rebuilt`` (7 of 7 views)
+and ``goals``. Three failed and one is open:
 
-- ``slack``: hold at FF, -6.3 ps on one scan input
-  (``tracker.response_id[0]``), in both modes; setup passes at every corner
-  (+23.4 ps at SS).
-- ``clocks``: port register skew at SS, 49.4 ps against 47.15 ps on 15
-  registers.
-- ``rebuilt``: the committed views were run 05's; the release commit
-  replaces them with the ones that run 09 built, and
-  ``signoff run --only lock,rebuilt`` on run 09's build then passes 7 of 7.
+- ``routing``: 29,408 markers and ``drc``: 17,201 markers, because the
+  repair's extraction dropped the router's patch wires from the database
+  that it wrote;
+- ``lvs`` (open in the pending list): 11 M2 wire ends that the GDS stream
+  joined away;
+- ``ir``: 5.82% on ``VDD`` on one row piece in the west strip, against 3%.
 
-The release run was therefore not repeated with ``--release``, so the
-planted faults of ``tests/faults`` were not run by sign-off; each was run
-by hand on run 05's data, passing clean and failing planted.
+The release run was not repeated with ``--release``, so the planted faults
+of ``tests/faults`` were not run by sign-off.
 
 Views
 -----
@@ -40,13 +39,13 @@ Views
      - Size (bytes)
    * - GDS
      - ``build/ebp/views/ebp.gds``
-     - 121,244,272
+     - 106,276,908
    * - Netlist
      - ``build/ebp/views/ebp.v``
-     - 22,971,984
+     - 22,553,267
    * - SPEF, SS and FF
      - ``build/ebp/views/ebp_SS.spef``, ``ebp_FF.spef``
-     - 131,954,804 each
+     - 120,628,100 each
    * - LEF
      - ``views/ebp.lef``
      - committed
@@ -62,14 +61,13 @@ Views
 
 The built views come from ``make views`` on ``build/ebp/eco/6_final.odb``,
 which ``make signoff`` runs, and are not committed. The committed text
-views are the ones that run 09 built.
+views are the ones that run 10 built. The GDS carries the layout whose
+patch wires are missing, so it is not fit to tape out.
 
 Open items
 ----------
 
 Every open item stands in ``tb/pending`` with its figure, and the README
-gives its cause. They are the hold miss and the port skew above, the clock
-tree's insertion (352.6 ps) and skew (118.5 ps) against the closure's aims
-of 300 ps and 50 ps, the 156 global-route overflows at the south edge, and
-the timing models' difference of up to 7.4 ps from flat timing against the
-model check's 3 ps.
+gives its cause: the missing patch wires (routing and DRC), the 11 GDS wire
+ends, the drop on ``VDD``, and the clock tree's insertion (348.6 ps)
+against the closure's aim of 300 ps.

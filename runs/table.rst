@@ -118,3 +118,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 74,849
      - 32,369
      - 09-release.rst
+   * - 10
+     - ce21bbb, with the flow of 26a4f8c to 34acfc5 pulled ahead of its stages (RTL d1bea50)
+     - ``make signoff`` from a clean checkout: closure and release run
+     - +7.5 (sign-off)
+     - 0
+     - +2.9 (sign-off; SS +4.8)
+     - 0
+     - 0 (router, each route); 29,408 (sign-off) and 17,201 (drc) on the final layout without patch wires
+     - 70,531
+     - 32,109
+     - 10-release.rst
