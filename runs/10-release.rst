@@ -20,7 +20,7 @@ stage's second command (``eco_setup.tcl``, added by 34acfc5) was then run
 by hand with the recipe's own command line, and ``make signoff`` went on
 from the GDS. Apart from the repair no stage ran twice, so every stage's
 inputs equal those of a clean run of 34acfc5. The sign-off run ended at
-07:00 and the project's checks at 07:10.
+06:59 and the project's checks at 07:05.
 
 Stages
 ------
@@ -36,14 +36,14 @@ Stages
      - 62,407 cells and 8 macros synthesized; die 164.160 x 205.200 um,
        54.52% at the floorplan; floorplan and scan check passed
    * - tree and its repair
-     - 03:24
+     - 03:17
      - 42 lift buffers in four rounds; 3,336 hold buffers (run 09: 7,777);
        setup -178.0 ps, hold +7.0 ps on the calibrated placement estimate
    * - global route
-     - 03:27
+     - 03:18
      - 0 overflows (run 09: 156); setup -142.8 ps on the calibrated estimate
    * - detailed route
-     - 03:50
+     - 03:43
      - 0 markers; setup -177.3 ps, hold -18.9 ps at FF on the flow's own
        extraction
    * - sign-off of the routed database
@@ -63,12 +63,12 @@ Stages
      - all views built; pin order checked against the LEF; committed as
        3310a6f before the sign-off run
    * - sign-off
-     - 07:00
+     - 06:59
      - SIGNOFF FAIL: 25 passed; failed routing (29,408 markers), drc
        (17,201 markers and 11 missing wire ends) and ir (VDD 5.82%); lvs
        open (the 11 wire ends)
    * - project checks
-     - 07:10
+     - 07:05
      - all pass: scan shift through 16 chains, four-state reset, SLVT share 3.81%, stall at SS and FF, clocks at SS and FF, utilization 61.2%, the model check (worst 2.31 ps at SS, 2.85 ps at FF) and the pin order
 
 Tree-stage trials

@@ -156,11 +156,11 @@ floorplan and scan check. A clean clone of 26a4f8c took 20 minutes
 | `make routed-picture` | the signal layers of the final layout |
 | `make times` | gives a fresh checkout its commit times, so a kept `build/` rebuilds only stages whose inputs changed |
 
-A whole `make signoff` ran in about 3 hours 20 minutes of stages for
-run 10 (8 threads, beside trials and CI): 12 minutes to placement, 34 from
-the tree to the first GDS, 16 for sign-off of the routed database, 77 for
-the repair with its three hold rounds, 6 for the views, 22 for the final
-sign-off run and about 10 for the project's checks. With its pauses for
-trials and restarts it took from 02:40 to 07:10.
+A whole `make signoff` ran in about 3 hours of stages for run 10 (8
+threads, beside trials and CI): 12 minutes to placement, 35 from the tree
+to the first GDS, 16 for sign-off of the routed database, 79 for the repair
+with its three hold rounds and its SLVT swap, 6 for the views, 22 for the
+final sign-off run and 6 for the project's checks. With its pauses for
+trials and restarts it took from 02:40 to 07:05.
 
 `build/` is not committed. Every result is rebuilt from committed files.
