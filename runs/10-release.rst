@@ -247,10 +247,14 @@ nets again on the final database was stopped unfinished, because the
 router found 936,599 markers on its first pass over a database without
 patches.
 
-The ``VDD`` drop is worst on one row piece at y = 129.87 um from x = 19
-to 26 um, between the west strip's macros, whose rail is fed from one
-end. ``VSS`` reads 2.37%. Run 09's wider die read 2.04% and 2.07%; why this
-piece lost its feed was not traced.
+The ``VDD`` drop is worst on the row at y = 129.87 um from x = 19 to
+26 um, in the 4.4 um gap between the queue register file (top at
+127.78 um) and the tag macro (bottom at 132.14 um). Read from the final
+database, that row's ``VDD`` rail reaches the grid only through M3 and M5
+stubs at x = 16.8 and 22.2 um into an M6 piece 32 nm wide, which the grid
+generator clipped between the two macros' grids. ``VSS`` reads 2.37%. Run
+09's wider die read 2.04% and 2.07%; why the same gap fed its row there
+was not compared. Rows in the gap need a full-width strap or no cells.
 
 Not checked
 -----------

@@ -79,9 +79,11 @@ Open, each with its best figure and what limits it:
 - GDS wire ends (11, run 10): the repair's router left M2 paths that end in
   a 3 nm segment with no extension, which the GDS stream's DEF reader joins
   away. Those nets need routing again before the stream.
-- Static drop on `VDD`, 5.82% on one row piece between the west strip's
-  macros, fed from one end (run 10). Run 09's wider die read 2.04%; why the
-  piece lost its feed was not traced.
+- Static drop on `VDD`, 5.82% on the row in the 4.4 um gap between the
+  queue register file and the tag macro (run 10), whose rail reaches the
+  grid only through a 32 nm wide M6 piece that the grid generator clipped
+  between the two macros' grids. Run 09's wider die read 2.04%. That gap
+  needs a full-width strap or no cells.
 - `clk` insertion 348.6 ps against the closure's aim of 300 ps (run 10):
   the register tree is padded to the gate tree, whose deepest branch is the
   AXI4 input register's gate.
