@@ -141,8 +141,8 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of 26a4f8c took 20 minutes
-(1,204 s) on this machine beside run 10.
+floorplan and scan check. A clean clone of the release commit 68d6353
+took 15 minutes (911 s) on this machine with an empty HOME.
 
 | Command | What it does |
 |---|---|
