@@ -66,6 +66,9 @@ endef
 export EBP_CORE_MARGIN = 2.16
 export EBP_MACRO_HALO = 2.0
 export EBP_ROW_MIN_WIDTH = 5.0
+# rows stay out of a channel between two macros narrower than this, halos
+# taken off: the grid cannot reach them (run 10, VDD drop)
+export EBP_MIN_CHANNEL = 2.0
 export EBP_PIN_KEEPOUT = 2.16
 export EBP_BAND_DENSITY = 50
 export EBP_TAP_DISTANCE = 25

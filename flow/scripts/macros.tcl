@@ -47,6 +47,73 @@ foreach name $macros {
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(EBP_ROW_MIN_WIDTH)
 
+# no rows in a channel between two macros that is narrower than
+# EBP_MIN_CHANNEL once both halos are taken off. In run 10 the single row
+# left between the queue register file and the tag macro (4.4 um apart, 2 um
+# halos) reached the grid only through a 32 nm piece of M6 that the grid
+# generator had clipped between the two macros' grids, and read 5.82% of VDD
+# drop. Row pieces outside the channel are kept if they are wide enough.
+proc cut_channel_rows {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set min_width [ord::microns_to_dbu $::env(EBP_ROW_MIN_WIDTH)]
+    set cut 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set pieces {}
+        set left_sites [expr {($x0 - [$box xMin]) / $step}]
+        if {$left_sites * $step >= $min_width} {
+            lappend pieces ${name}_w [$box xMin] $left_sites
+        }
+        set right_x [expr {[$box xMin] + $step * int(ceil(double($x1 - [$box xMin]) / $step))}]
+        set right_sites [expr {([$box xMax] - $right_x) / $step}]
+        if {$right_sites * $step >= $min_width} {
+            lappend pieces ${name}_e $right_x $right_sites
+        }
+        odb::dbRow_destroy $row
+        foreach {piece x sites} $pieces {
+            odb::dbRow_create $block $piece $site $x $y $orient HORIZONTAL $sites $step
+        }
+        incr cut
+        puts [format "channel %.3f %.3f %.3f %.3f: row %s cut, %d pieces kept" [ord::dbu_to_microns $x0] \
+            [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $name [expr {[llength $pieces] / 3}]]
+    }
+    return $cut
+}
+set min_channel [ord::microns_to_dbu $::env(EBP_MIN_CHANNEL)]
+set channel_rows 0
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare $first $second] >= 0} continue
+        set a [[$block findInst $first] getBBox]
+        set b [[$block findInst $second] getBBox]
+        # stacked: the x spans overlap and a gap lies between them in y
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]} {
+            set low [expr {min([$a yMax], [$b yMax])}]
+            set high [expr {max([$a yMin], [$b yMin])}]
+            if {$high > $low && $high - $low - 2 * $halo_dbu < $min_channel} {
+                incr channel_rows [cut_channel_rows [expr {max([$a xMin], [$b xMin]) - $halo_dbu}] $low \
+                    [expr {min([$a xMax], [$b xMax]) + $halo_dbu}] $high]
+            }
+        }
+        # side by side: the y spans overlap and a gap lies between them in x
+        if {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            set low [expr {min([$a xMax], [$b xMax])}]
+            set high [expr {max([$a xMin], [$b xMin])}]
+            if {$high > $low && $high - $low - 2 * $halo_dbu < $min_channel} {
+                incr channel_rows [cut_channel_rows $low [expr {max([$a yMin], [$b yMin]) - $halo_dbu}] \
+                    $high [expr {min([$a yMax], [$b yMax]) + $halo_dbu}]]
+            }
+        }
+    }
+}
+puts "macros: $channel_rows rows cut in channels under $::env(EBP_MIN_CHANNEL) um"
+
 # keep-outs: a partial blockage over the band keeps tracks for the through
 # wires, and the global placer leaves a strip clear in front of each pin
 # edge for the hold buffers that the macro inputs need
