@@ -21,20 +21,25 @@ $(EBP_PRE)/parasitics/SS.spef $(EBP_PRE)/parasitics/FF.spef &: $(EBP_BUILD)/6_fi
 eco: $(EBP_ECO)/6_final.gds
 
 $(EBP_ECO)/6_final.odb: export EBP_CORNERS = slow fast
-$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
+$(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
+		flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_extract.tcl \
+		flow/scripts/eco_round.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
 	mkdir -p $(EBP_ECO) $(EBP_BUILD)/logs $(EBP_REPORTS)
-	set -o pipefail; EBP_IN=$< EBP_OUT=$@ EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef \
-		$(EBP_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco.log
-	set -o pipefail; EBP_IN=$@ EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/eco_setup.tcl 2>&1 | tee $(EBP_BUILD)/logs/6_eco_setup.log
+	EBP_IN=$< EBP_ECO=$(EBP_ECO) EBP_LOGS=$(EBP_BUILD)/logs EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef \
+		EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef EBP_OPENROAD="$(EBP_OPENROAD)" bash flow/scripts/eco.sh
 
 $(EBP_ECO)/klayout.lyt: $(EBP_PLATFORM)/KLayout/asap7.lyt
 	mkdir -p $(EBP_ECO)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(EBP_TECH_LEF) $(EBP_LEFS) --reference-dir $(EBP_ECO) --use-relative-paths
 
-$(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt
+# the router's short end segments are written as extensions first, since the
+# stream's DEF reader joins them away (flow/scripts/def_ends.py)
+$(EBP_ECO)/6_final.gds: $(EBP_ECO)/6_final.odb $(EBP_ECO)/klayout.lyt flow/scripts/def_ends.py
+	set -o pipefail; python3 flow/scripts/def_ends.py $(EBP_TECH_LEF) $(EBP_ECO)/6_final.def $(EBP_ECO)/6_final_stream.def \
+		| tee $(EBP_BUILD)/logs/6_eco_ends.log
 	cd $(EBP_ECO) && set -o pipefail && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ebp \
-		-rd in_def=6_final.def \
+		-rd in_def=6_final_stream.def \
 		-rd in_files="$(foreach vt,L SL R,$(EBP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee ../logs/6_eco_gds.log

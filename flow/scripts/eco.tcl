@@ -9,14 +9,7 @@ read_spef -corner slow $::env(EBP_SPEF_SS)
 read_spef -corner fast $::env(EBP_SPEF_FF)
 report_corners
 
-# placement and master of every cell before the repair
-proc eco_snapshot {} {
-    set before {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $before
-}
+source [file dirname [info script]]/eco_hold.tcl
 remove_fillers
 set before [eco_snapshot]
 
@@ -66,99 +59,8 @@ source [file dirname [info script]]/eco_vt.tcl
 eco_vt_repair 15
 report_corners
 
-# locked neighbours left no room for the upsized cells, so legalization may
-# move any cell, and every net of a new, resized or moved cell is routed
-# again; the band's partial blockage, if any, stays out as in the final stage
-proc eco_route {before label {nets {}}} {
-    set block [ord::get_db_block]
-    lift_blockages
-    detailed_placement
-
-    # the legalizer also takes back the mirroring of cells that it leaves in
-    # place (28,500 in a trial on run 02), so those get their orientation back
-    set restored 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        lassign [dict get $before $name] master location orient
-        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient ne [$inst getOrient]} {
-            $inst setOrient $orient
-            $inst setLocation {*}$location
-            incr restored
-        }
-    }
-    puts "eco $label: $restored cells mirrored back"
-    check_placement -verbose
-
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne \
-                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            lappend changed $inst
-        }
-    }
-    set touched {}
-    foreach inst $changed {
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
-        }
-    }
-    foreach net [dict values $touched] {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco $label: [llength $changed] cells added, resized or moved, [dict size $touched] nets routed again"
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-        }
-    }
-    puts "eco $label: $unrouted signal nets without wires before routing"
-    global_route -end_incremental
-    detailed_route -droute_end_iter 30 \
-        -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1
-}
 eco_route $before first $rehung
 
-# further rounds on the flow's extraction of the last round's routing. In
-# run 10 the second round's 13 buffers at the staging memory's data pins
-# left a neighbouring pin of that edge at -4.0 ps at FF once its nets were
-# routed again, so the rounds go on, each with 6 ps of margin, until the
-# worst hold endpoint has 1 ps or the fourth round has been routed
-source [file dirname [info script]]/eco_hold.tcl
-eco_extract first
-for {set round 2} {$round <= 4} {incr round} {
-    set endpoints [eco_hold_endpoints 6.0]
-    set worst [expr {[dict size $endpoints] ? [tcl::mathfunc::min {*}[dict values $endpoints]] : 6.0}]
-    puts [format "eco: %d hold endpoints under 6 ps before round %d, worst %.1f ps" [dict size $endpoints] $round $worst]
-    if {$worst >= 1.0} break
-    set before [eco_snapshot]
-    global_route -start_incremental
-    set buffers [eco_hold_patch $endpoints 6.0]
-    puts "eco: $buffers buffers in round $round"
-    eco_route $before round$round
-    eco_extract round$round
-}
-write_db [file rootname $::env(EBP_OUT)]_routed.odb
-
-# fill as in the final stage
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement -verbose
-global_connect
-require_supplies
-
-set final [file rootname $::env(EBP_OUT)]
-write_db $final.odb
-write_def $final.def
-write_verilog $final.v
-write_sdc -no_timestamp $final.sdc
+# the first round's routed database; the hold rounds, the SLVT swap and the
+# fill follow in sessions of their own (flow/scripts/eco.sh)
+write_db $::env(EBP_OUT)

@@ -1,16 +1,26 @@
 source [file dirname [info script]]/open.tcl
 set ::clock_tree_built 1
 read_constraints
+foreach corner $::env(EBP_CORNERS) {
+    read_spef -corner $corner $::env(EBP_SPEF)
+}
+report_corners
 
 # the hold rounds route again and buffer, so setup at SS can fall under zero
 # after the repair's own estimate had it met (-5.1 ps at the first round's
-# extraction in run 10). On the flow's extraction of the final routing, the
-# cells of the paths still under 5 ps get their SLVT twins by a plain master
-# swap, which keeps every wire on its pin, so nothing is routed again
-source [file dirname [info script]]/eco_hold.tcl
+# extraction in run 10). On the flow's extraction of the last round's
+# routing (EBP_SPEF), the cells of the paths still under 5 ps get their SLVT
+# twins by a plain master swap, which keeps every wire on its pin, so nothing
+# is routed again
 source [file dirname [info script]]/eco_vt.tcl
-eco_extract final
 eco_vt_repair 5
+
+# fill as in the final stage
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+require_supplies
 
 set final [file rootname $::env(EBP_OUT)]
 write_db $final.odb
