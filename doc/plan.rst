@@ -1039,6 +1039,13 @@ band, between the staging column and the data macros.
 
 Every macro has a halo of 2 um, and the macros keep at least 9 um from the
 east edge and 12 um from the west edge, which carry most of the pins.
+No cell row lies in a channel between two macros that is narrower than 2 um
+once both halos are taken off (``EBP_MIN_CHANNEL``). The queue register file
+and the tag macro stand 4.4 um apart, which left one row between their
+halos; the grid generator clipped its M6 between the two macros' grids to a
+piece 32 nm wide, and that row read 5.82% of static drop on ``VDD`` in
+run 10. The floorplan stage now cuts that row back to the part west of the
+macros.
 
 Pass-through band
 ~~~~~~~~~~~~~~~~~
@@ -1113,7 +1120,10 @@ raised by 10% in resistance and 5% in capacitance, and the placement's wire
 values by 43% and 22%, which brings both estimates to sign-off's on those
 paths on average. The clock wires keep M5's values. After detailed routing
 the flow extracts with sign-off's cut resistances and reads the result into
-each corner on its own, as sign-off does.
+each corner on its own, as sign-off does. Extraction drops the detailed
+router's patch wires from the database in memory, so each extraction of the
+repair stage runs in a session that writes only the SPEF, and the next
+session reads the routed database with that SPEF (``flow/scripts/eco.sh``).
 
 Power grid
 ~~~~~~~~~~
