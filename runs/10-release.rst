@@ -242,7 +242,11 @@ session of its own that writes nothing, and the swaps and buffers it
 decides are then applied to the routed database in the next session. The
 GDS stream's DEF reader warned on 11 M2 paths that end in a 3 nm segment
 with no extension (``( 152760 * ) ( 152757 * 0 )`` on ``_005125_``) and
-joined them away; those are the 11 wire ends. A trial that routed the 11
+joined them away; those are the 11 wire ends. (Corrected after run 11:
+the database reads the segment before each short one with half a width of
+extension, so its metal ends 6 nm further out than the joined path that
+the reader made; the short segment itself lies inside that metal. See
+runs/11-release.rst, GDS wire ends.) A trial that routed the 11
 nets again on the final database was stopped unfinished, because the
 router found 936,599 markers on its first pass over a database without
 patches.

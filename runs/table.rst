@@ -129,3 +129,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 70,531
      - 32,109
      - 10-release.rst
+   * - 11
+     - d8dfce9, with the flow of 48921e8 and the views of a370e8e pulled ahead of their stages (RTL d1bea50)
+     - ``make signoff`` from a clean checkout: closure and release run, SIGNOFF PASS
+     - +5.6 (sign-off)
+     - 0
+     - +4.9 (sign-off; SS +11.4)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 70,141
+     - 32,109
+     - 11-release.rst
