@@ -85,7 +85,7 @@ for setup and 28 ps for hold), because the two domains exchange
 single-cycle paths inside the macro. Both clocks are timed as driven by
 ``BUFx4_ASAP7_75t_R``. The chip's clock tree must balance the copies'
 clock pins to its own registers with the mean insertion delay of each
-clock inside the macro, measured by sign-off on run 10's final layout:
+clock inside the macro, measured by sign-off on run 11's final layout:
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +95,13 @@ clock inside the macro, measured by sign-off on run 10's final layout:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 348.6
-     - 272.6
-     - 230.9
+     - 341.2
+     - 267.6
+     - 227.5
    * - ``ctl_clk``
-     - 359.9
-     - 267.3
-     - 212.4
+     - 334.3
+     - 249.1
+     - 198.6
 
 The Liberty models carry these delays in their arcs.
 
@@ -166,7 +166,7 @@ must leave each port at least the time below and drive and load it no harder.
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
 
-The slack of each port group on run 10's final layout, flat with the
+The slack of each port group on run 11's final layout, flat with the
 views' parasitics (the flat side of ``make check-model``, whose SPEF equals
 sign-off's), in ps:
 
@@ -179,86 +179,87 @@ sign-off's), in ps:
      - Hold at SS
      - Hold at FF
    * - ``s_off_`` inputs
-     - 253.7
-     - 385.6
-     - 54.2
-     - 10.9
+     - 263.2
+     - 390.1
+     - 42.1
+     - 7.8
    * - ``s_off_`` outputs
-     - 344.9
-     - 427.5
-     - 155.6
-     - 86.1
+     - 334.7
+     - 423.0
+     - 167.4
+     - 88.0
    * - ``s_idx_`` inputs
-     - 161.5
-     - 342.4
-     - 59.2
-     - 15.6
+     - 166.2
+     - 340.8
+     - 55.6
+     - 19.6
    * - ``s_idx_`` outputs
-     - 402.3
-     - 457.2
-     - 104.0
-     - 59.9
+     - 393.7
+     - 459.0
+     - 115.3
+     - 56.9
    * - ``pt_in_`` inputs
-     - 216.9
-     - 354.0
-     - 45.1
-     - 6.4
+     - 267.7
+     - 371.6
+     - 37.0
+     - 11.2
    * - ``pt_out_`` outputs
-     - 222.1
-     - 340.6
-     - 100.7
-     - 57.7
+     - 189.9
+     - 335.7
+     - 105.9
+     - 50.7
    * - ``m_out_`` inputs
-     - 251.7
-     - 384.7
-     - 68.8
-     - 17.4
+     - 257.0
+     - 386.9
+     - 54.4
+     - 18.6
    * - ``m_out_`` outputs
-     - 88.1
-     - 241.1
-     - 95.3
-     - 51.9
+     - 37.2
+     - 210.9
+     - 122.4
+     - 58.5
    * - ``m_axi_`` inputs
-     - 44.0
-     - 219.4
-     - 36.0
-     - 5.3
+     - 92.5
+     - 209.2
+     - 32.1
+     - 4.0
    * - ``m_axi_`` outputs
-     - 261.8
-     - 340.3
-     - 103.0
-     - 59.4
+     - 254.4
+     - 344.8
+     - 107.8
+     - 52.4
    * - ``s_ctl_`` inputs
-     - 588.6
-     - 746.1
-     - 33.1
-     - 11.0
+     - 578.0
+     - 732.8
+     - 36.0
+     - 11.3
    * - ``s_ctl_`` outputs
-     - 750.9
-     - 831.2
-     - 109.2
-     - 52.9
+     - 748.3
+     - 832.0
+     - 107.5
+     - 50.7
    * - ``resets`` inputs
-     - 76.5
-     - 239.8
-     - 53.8
-     - 14.6
+     - 60.0
+     - 223.8
+     - 61.1
+     - 25.4
    * - ``scan`` inputs
-     - 168.3
-     - 271.6
-     - 32.2
-     - 8.0
+     - 185.5
+     - 287.5
+     - 25.8
+     - 16.0
    * - ``scan`` outputs
-     - 154.3
-     - 242.5
-     - 132.8
-     - 69.9
+     - 101.2
+     - 235.8
+     - 159.9
+     - 79.4
 
 Every group meets its budget at both corners. The lowest margins are the
-AXI4 inputs' setup at SS (44.0 ps) and hold at FF (5.3 ps).
+``m_out_`` outputs' setup at SS (37.2 ps) and the AXI4 inputs' hold at FF
+(4.0 ps).
 
 Sign-off limits the skew of the macro's port registers against the mean
-clock arrival to 5% of the period (47.15 ps for ``clk``). On run 10 it is 24.2 ps at SS, 18.9 ps at TT and 16.2 ps at FF.
+clock arrival to 5% of the period (47.15 ps for ``clk``). On run 11 it is 27.4 ps at SS, 20.7 ps at TT and 21.9 ps at FF.
 
 Hand-off views
 --------------
@@ -356,7 +357,7 @@ Liberty power plus the specification's figure (3.0 mW for each 256x128 and
 64x256 macro, 1.0 mW for the 256x32 and 128x64), which makes the memory
 figures pessimistic.
 
-Measured on run 10's final layout at TT with the activity of the sustained
+Measured on run 11's final layout at TT with the activity of the sustained
 run (``flow/scripts/power_groups.py`` on sign-off's instance table):
 
 .. list-table::
@@ -365,7 +366,7 @@ run (``flow/scripts/power_groups.py`` on sign-off's instance table):
    * - Group
      - mW
    * - clock tree and gates
-     - 16.9
+     - 17.1
    * - flip-flops
      - 13.5
    * - hold buffers
@@ -377,27 +378,28 @@ run (``flow/scripts/power_groups.py`` on sign-off's instance table):
    * - memories (Liberty)
      - 27.2
 
-Sign-off's total is 88.5 mW, with the specification's 20 mW for the
-memories on top of their Liberty power. The macro's own drop on run 10's
-layout is 5.82% on ``VDD`` (40.8 mV), on one row piece between the west
-strip's macros, and 2.37% on ``VSS`` (16.6 mV) at 0.70 V. ``VDD`` is over the
-3% and leaves the chip's grid nothing, so the grid of this release is not
-ready for the chip (run 09's wider die read 2.04% and 2.07%). The drop was
+Sign-off's total is 88.7 mW, with the specification's 20 mW for the
+memories on top of their Liberty power. The macro's own drop on run 11's
+layout is 1.47% on ``VDD`` (10.3 mV, at the queue register file) and 1.85%
+on ``VSS`` (12.9 mV) at 0.70 V, so the chip's grid, package and bumps may
+drop 1.53% of the supply on ``VDD`` and 1.15% on ``VSS``, the 3% less the
+macro's own figure on each rail. Run 10's
+5.82% on ``VDD`` came from one row in the 4.4 um gap between the queue
+register file and the tag macro, which the grid reached only through a
+32 nm piece of M6; that gap now has no row. The drop was
 analysed for the pad grid at the offsets given above only; copies in MX
 see the pads at other heights over the same uniform mesh.
 
 Known limits and open items
 ---------------------------
 
-- The final layout of run 10 lacks the router's patch wires, which the
-  repair's extraction dropped: sign-off counts 29,408 router markers and
-  17,201 deck markers, and the GDS lacks 11 M2 wire ends. The layout is not
-  ready for tape-out.
-- The static drop on ``VDD`` is 5.82% on one row piece in the west strip
-  (run 10).
+- ``clk``'s skew inside the macro is 77.3 ps at SS (run 11): lane 9's row
+  registers lie in two groups 48 um apart, and their gated tree is rooted
+  43 um from the gate. Port registers stay
+  within 27.4 ps of the mean, which the port budgets count from.
 - The SRAM macros have typical timing views only, so every figure that
   involves them is an estimate, and their layouts are empty cells in the
   GDS.
-- The timing models agree with flat timing within 2.85 ps (run 10); their
+- The timing models agree with flat timing within 2.56 ps (run 11); their
   arcs are written under the SDC's port drivers, whose delay into each pin
   is taken back out, so a top adds its own driver once.

@@ -786,8 +786,13 @@ clustering on), which are about a fifth faster than LVT at SS:
 The builder balances the two trees with delay buffers, about three at the
 register tree's root and up to three on a lane gate's branch, because the gate tree's latency includes
 the gates and the trees below them. The AXI4 input register's deep branch
-sets that latency. Each gate sits at the centroid of its registers, where
-placement puts it.
+sets that latency. Each gate stands where placement puts it, which is not
+always beside its registers: on run 11's placement 19 of the 257 gates
+stood more than 15 um from the centroid of their registers (the AXI4 input
+register's gate, with 518, 120 um), and lane 9's eight row registers lay in
+two groups 48 um apart, one in each lane channel. The builder rooted that
+gate's tree 43 um from the gate, which made those registers the latest of
+``clk`` (skew 77.3 ps at SS on the final layout of run 11).
 
 The builder pads a gate's branch to the gate tree's deepest branch only
 coarsely. On run 09's final layout the registers behind the lane gates saw

@@ -160,16 +160,21 @@ and 227.5 ps at FF (skew 38.2 ps). ``ctl_clk`` is 6.9 ps below ``clk`` at
 SS and 28.9 ps below at FF (limit 30 ps). The memories see 344.9 to
 355.6 ps at SS and 225.1 to 236.7 ps at FF.
 
-The skew is set by lane 9's row gate: its ``ICGx1`` RVT stands at
-(110.5, 119.1) um, where placement put it, and the tree builder put the
-root buffer of the gate's tree at (67.7, 119.1) um, the centroid of the
-lane's row registers. The gate drives the 43 um wire with 199 ps of slew
-and 101 ps of delay at SS, so the lane's eight row registers see the edge
-at about 419 ps in the flow's own timing of the final database against
-about 394 ps for the next latest. The hold path from the lane's staging
-registers into them was the worst hold path at SS before the repair
-(-9.0 ps); the repair buffered it. Gates far from their registers need
-moving to them ahead of the tree, or a stronger gate; that was not done.
+The skew is set by lane 9's row gate. Placement left the lane's eight row
+registers in two groups 48 um apart: three at x = 64.6 um in the west lane
+channel and five at x = 113 um in the east one, beside the gate at
+(110.5, 119.1) um. The tree builder put the root buffer of the gate's tree
+at (67.7, 119.1) um, 43 um from the gate, and the east group's leaf buffer
+at (67.7, 107.7) um, 45 um from its registers. The gate's ``ICGx1`` drives
+the first wire with 199 ps of slew and 101 ps of delay at SS, so the east
+group sees the edge at about 419 ps in the flow's own timing of the final
+database, against about 394 ps for the next latest registers. The hold
+path from the lane's staging registers into them was the worst hold path at
+SS before the repair (-9.0 ps); the repair buffered it. Of the 257 gates,
+19 stand more than 15 um from the centroid of their registers at placement,
+the AXI4 input register's gate (518 registers) 120 um. Keeping each lane's
+registers together, or building the small gated trees from the gate's own
+position, was not tried.
 
 Hold buffers
 ------------
