@@ -229,7 +229,7 @@ items D1 to D9 with their failing cases.
      - SLVT tree buffers, a ``BUFx16f`` at the pin, and a buffer of its own
        for each memory clock pin (Clock tree in the specification).
      - run 08 trials, ``make check-clocks`` in runs 09 and 10
-     - run 10: 348.6 ps mean insertion at SS, skew 38.6 ps after the lift of early flip-flops (run 09: 352.6 and 118.5 ps); insertion open against 300 ps
+     - run 11: 341.2 ps mean insertion at SS, skew 77.3 ps (lane 9's row registers split across the two lane channels, their gated tree rooted 43 um from the gate), port skew 27.4 ps; run 10: 348.6 and 38.6 ps; insertion and skew open against 300 and 50 ps
    * - C2
      - About 9,600 hold buffers: 3,650 on input ports, 2,960 on macro
        inputs and 2,222 on scan inputs (run 08).
@@ -239,8 +239,8 @@ items D1 to D9 with their failing cases.
        three times a ``BUFx2``'s delay for its area. Moving the input ports'
        leaves earlier was tried and taken back (D2), and reordering the
        chains saved 7% for 47% more scan wiring and was not adopted.
-     - ``make hold-report`` in runs 09 and 10, trials A and B in run 10
-     - run 10: 3,336 at the tree stage and 3,856 in the final layout (run 09: 7,777 and 8,342); hold passes at every corner in both modes
+     - ``make hold-report`` in runs 09 to 11, trials A and B in run 10
+     - run 11: 3,120 at the tree stage and 3,649 in the final layout (run 10: 3,336 and 3,856; run 09: 7,777 and 8,342); hold passes at every corner in both modes
    * - C3
      - Static drop 7.19% and 7.54%, worst at the queue register file, with
        a grid laid before the current was known.
@@ -248,8 +248,8 @@ items D1 to D9 with their failing cases.
      - M8 and M9 as a dense mesh under a stated pad model, the register
        file's M5 straps five times denser, source points from the pad model
        (Power grid in the specification, Power in the integration notes).
-     - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, runs 09 and 10
-     - run 10: VDD 5.82% on one row piece between the west strip's macros, VSS 2.37%, open
+     - sign-off ``ir``: 1.46% and 1.61% on run 05's layout, runs 09 to 11
+     - run 11: VDD 1.47%, VSS 1.85%, passed, after the floorplan stopped leaving rows in channels under 2 um between macros (run 10: VDD 5.82% on the one row between the queue register file and the tag macro)
    * - C4
      - Setup read +12.6 ps at placement, -46.6 ps at global route and
        -88.3 ps at sign-off, and the flow's own extraction +94.7 ps against
@@ -260,7 +260,7 @@ items D1 to D9 with their failing cases.
        into each corner, SLVT swaps in the repair stage, larger repair
        margins. The worst path's slow edges are sizing, so the RTL stays.
      - run 08 trials, runs 09 and 10
-     - run 10: the flow read -177.3 ps after routing and sign-off -177.3 ps; the repair's rounds on the flow's extraction and one SLVT swap closed setup at every corner
+     - run 11: -35.4 ps at global route, -38.1 ps after routing by the flow and by sign-off; the repair's first round and one SLVT swap closed setup at every corner (+5.6 ps at SS)
    * - C5
      - Run 07's record blamed the SLVT pin shapes for 21 open nets, which
        are identical to LVT's.
@@ -284,8 +284,8 @@ items D1 to D9 with their failing cases.
      - Fewer hold buffers at the south edge (C2): the HB delay cells took
        the AXI4 inputs' hold buffers from 1,615 to 706 at the tree stage.
        The marker was not analysed further.
-     - run 10's global route, router and repair rounds
-     - run 10: 0 overflows; 0 markers after the detailed route and after each of the repair's three routes
+     - run 11's global route, router, repair and sign-off ``routing`` and ``drc``
+     - run 11: 0 overflows; 0 markers after each route and on the final layout, deck clean, since each extraction of the repair now runs in a session that writes no database (run 10 lost the patch wires: 29,408 markers)
    * - C8
      - The die was 165.456 by 205.200 um, 1.240 times taller than wide,
        because the floorplan script snapped the width and height apart.
@@ -294,7 +294,7 @@ items D1 to D9 with their failing cases.
        159.840 by 200.880 um), and the floorplan check fails on a die more
        than one row from 1.25.
      - ``make check-floorplan`` and its planted fault
-     - run 10: die 1.2500 times its width, 54.52% at the floorplan, passed
+     - runs 10 and 11: die 1.2500 times its width, 54.52% at the floorplan, passed
    * - C9
      - The choice of 64 lanes rested on a misread throughput goal (0.4 rows
        per cycle at 32 lanes, not 0.8).
@@ -310,8 +310,8 @@ items D1 to D9 with their failing cases.
      - minor
      - ``make check-stall`` reports setup and hold at SS and FF, and the
        README gives all four.
-     - ``make check-stall`` in run 10
-     - run 10: setup +127.3 ps at SS and +461.4 ps at FF, hold +40.1 ps at SS and +14.2 ps at FF, at most 6 buffers and inverters
+     - ``make check-stall`` in runs 10 and 11
+     - run 11: setup +137.9 ps at SS and +477.5 ps at FF, hold +37.4 ps at SS and +12.7 ps at FF, at most 5 buffers and inverters
    * - D1
      - The tree was chosen on placement estimates whose skew was 52.0 ps
        where the extracted layout read 80.8 ps, so the candidates' small
