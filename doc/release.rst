@@ -1,32 +1,32 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``ebp`` hands over the views of run 10, a ``make signoff``
-from a clean clone of commit ce21bbb with an empty ``build/`` at 8
-threads, started at 2026-12-25 02:40 UTC, into which the later flow
+Release 1.0 of ``ebp`` hands over the views of run 11, a ``make
+signoff`` from a clean clone of commit d8dfce9 with an empty ``build/`` at
+8 threads, started at 2026-12-25 07:49 UTC, into which the later flow
 commits were pulled before the stages they touch began (see
-``runs/10-release.rst``). Every stage's inputs equal those of a clean run
-of 34acfc5. The release commit adds the views that run 10 built (3310a6f),
+``runs/11-release.rst``). Every stage's inputs equal those of a clean run
+of 06c4640. The release commit adds the views that run 11 built (a370e8e),
 the records and the documents, and changes no input of the flow.
 
 Verdict
 -------
 
-The design is not signed off. Run 10's sign-off ended in SIGNOFF FAIL:
-25 checks passed, among them ``slack`` (setup and hold at every corner in
-both modes, setup +7.5 ps at SS, hold +2.9 ps at FF), ``clocks`` (port
-skew 24.2 ps at SS, clock slew 44.1 ps at TT), ``rebuilt`` (7 of 7 views)
-and ``goals``. Three failed and one is open:
+**SIGNOFF PASS.** Run 11's sign-off run (``make signoff
+EBP_RECORD=--record``, 09:59 to 10:24 UTC) passed 29 checks; ``frozen``,
+``antenna``, ``levels``, ``faults`` and ``record`` had nothing to judge in
+that run. Among them:
 
-- ``routing``: 29,408 markers and ``drc``: 17,201 markers, because the
-  repair's extraction dropped the router's patch wires from the database
-  that it wrote;
-- ``lvs`` (open in the pending list): 11 M2 wire ends that the GDS stream
-  joined away;
-- ``ir``: 5.82% on ``VDD`` on one row piece in the west strip, against 3%.
+- ``slack``: setup and hold at every corner in both modes, setup +5.6 ps at
+  SS, hold +4.9 ps at FF;
+- ``clocks``: port skew 27.4 ps at SS, clock slew 35.1 ps at TT;
+- ``routing`` (0 markers), ``drc`` (no deck marker), ``lvs`` (clean, no GDS
+  wire missing) and ``ir`` (1.47% on ``VDD``, 1.85% on ``VSS``);
+- ``rebuilt`` (7 of 7 views) and ``goals``.
 
-The release run was not repeated with ``--release``, so the planted faults
-of ``tests/faults`` were not run by sign-off.
+The project's own checks all passed on the same layout.
+
+RELEASE_RUN_PLACEHOLDER
 
 Views
 -----
@@ -39,13 +39,13 @@ Views
      - Size (bytes)
    * - GDS
      - ``build/ebp/views/ebp.gds``
-     - 106,276,908
+     - 113,260,328
    * - Netlist
      - ``build/ebp/views/ebp.v``
-     - 22,553,267
+     - 22,554,618
    * - SPEF, SS and FF
      - ``build/ebp/views/ebp_SS.spef``, ``ebp_FF.spef``
-     - 120,628,100 each
+     - 119,801,740 each
    * - LEF
      - ``views/ebp.lef``
      - committed
@@ -61,13 +61,13 @@ Views
 
 The built views come from ``make views`` on ``build/ebp/eco/6_final.odb``,
 which ``make signoff`` runs, and are not committed. The committed text
-views are the ones that run 10 built. The GDS carries the layout whose
-patch wires are missing, so it is not fit to tape out.
+views are the ones that run 11 built. The memories appear in the GDS as
+empty cells of their names, since the kit's memory models have no layout.
 
 Open items
 ----------
 
-Every open item stands in ``tb/pending`` with its figure, and the README
-gives its cause: the missing patch wires (routing and DRC), the 11 GDS wire
-ends, the drop on ``VDD``, and the clock tree's insertion (348.6 ps)
-against the closure's aim of 300 ps.
+No sign-off check is open. Two closure aims that no check judges stand in
+``tb/pending`` with their figures, and the README gives their cause:
+``clk``'s mean insertion (341.2 ps against 300 ps) and its skew (77.3 ps
+against 50 ps) at SS.

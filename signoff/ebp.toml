@@ -237,17 +237,17 @@ release = true
 [[fault]]
 name = "stall_multicycle"
 patch = "tests/faults/stall_multicycle.patch"
-command = "make check-stall EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef"
+command = "make check-stall EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/ebp/views/ebp_SS.spef EBP_SPEF_FF=build/ebp/views/ebp_FF.spef"
 says = "FAIL exception touches the stall register or the accumulators: set_multicycle_path 2 -setup"
-needs = ["build/ebp/eco/6_final.odb", "build/signoff-full/parasitics/SS.spef", "build/signoff-full/parasitics/FF.spef"]
+needs = ["build/ebp/eco/6_final.odb", "build/ebp/views/ebp_SS.spef", "build/ebp/views/ebp_FF.spef"]
 release = true
 
 [[fault]]
 name = "added_delay_buffer"
 build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/added_delay_buffer.tcl"
-command = "make check-clocks EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/signoff-full/parasitics/SS.spef EBP_SPEF_FF=build/signoff-full/parasitics/FF.spef"
+command = "make check-clocks EBP_DB=build/ebp/eco/6_final.odb EBP_SPEF_SS=build/ebp/views/ebp_SS.spef EBP_SPEF_FF=build/ebp/views/ebp_FF.spef"
 says = "FAIL the clock trees' mean insertion delays differ by more than 30 ps at ss"
-needs = ["build/ebp/eco/6_final.odb", "build/signoff-full/parasitics/SS.spef", "build/signoff-full/parasitics/FF.spef"]
+needs = ["build/ebp/eco/6_final.odb", "build/ebp/views/ebp_SS.spef", "build/ebp/views/ebp_FF.spef"]
 release = true
 
 [[fault]]
