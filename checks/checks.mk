@@ -12,7 +12,7 @@ CHECKS_CORNERS = ss ff
 	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner) check-model-$(corner)) \
 	check-model check-pins
 
-checks: check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins
+checks: check-floorplan check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins
 
 checks-database:
 	@test -n "$(EBP_DB)" -a -f "$(EBP_DB)" || { echo "FAIL no database: '$(EBP_DB)'"; exit 1; }

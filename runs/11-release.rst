@@ -24,7 +24,8 @@ row", 27 checks passed), and at 09:59 on 06c4640, which ended in
 checks ended at 10:31, all passing. A third start with ``--record
 --release`` together was refused by sign-off (a release compares with the
 record, which must be written by a run of its own) and stopped during its
-project checks; ``signoff run --release`` then ran on its own from 10:35.
+project checks; ``signoff run --release`` then ran on its own three times
+on the same layout (see Release runs below).
 
 Stages
 ------
@@ -40,7 +41,10 @@ Stages
      - 62,407 cells and 8 macros synthesized; die 164.160 x 205.200 um,
        54.52% at the floorplan; the channel rule cut row ``ROW_473_1``
        between the queue register file and the tag macro back to 9.99 um
-       west of them; floorplan and scan check passed
+       west of them. The floorplan and scan check (``make
+       check-floorplan``) was not part of ``make signoff`` then; run by hand
+       on the run's placement at 11:45, it passed (54.52%, 16 chains), and
+       the project's checks now include it
    * - tree and its repair
      - 08:07
      - 9 lift buffers in two rounds (63 and 1 flip-flops); 3,120 hold
@@ -226,6 +230,43 @@ Stall path
 ``make check-stall``: setup +137.9 ps at SS and +477.5 ps at FF, hold
 +37.4 ps at SS and +12.7 ps at FF, at most 5 buffers and inverters on a
 worst path.
+
+Release runs
+------------
+
+``signoff run signoff/ebp.toml -D layout=build/ebp/eco --release --out
+build/signoff-release -j 8`` in the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Commit
+     - Verdict
+     - What failed
+   * - 10:35
+     - bf936ba
+     - SIGNOFF FAIL, 30 passed
+     - ``faults``: 8 of 10 planted faults caught; ``stall_multicycle`` and
+       ``added_delay_buffer`` erred, because their commands read
+       ``build/signoff-full/parasitics/*.spef``, which the project's copy
+       did not hold, so they failed on the clean copy too. d1fa5b2 gives
+       them the views' SPEF, which is the same extraction (``make
+       check-clocks`` read the same figures with either).
+   * - 11:07
+     - d1fa5b2
+     - SIGNOFF FAIL, 30 passed
+     - ``faults``: 9 of 10 caught. ``added_delay_buffer`` (one more
+       ``BUFx4`` at the control clock's root) moved ``ctl_clk`` from
+       6.9 ps below ``clk`` to 17.0 ps above at SS, within the check's
+       30 ps, so the check passed. Run 10's control clock stood 11.3 ps
+       above ``clk``, where one buffer was enough. 1885672 plants three
+       buffers (65.0 ps at SS, the check fails, tried by hand on a copy of
+       the final database).
+   * - 11:41
+     - 1885672
+     - THIRD_RESULT
+     - THIRD_DETAIL
 
 Not checked
 -----------
