@@ -6,8 +6,12 @@ signoff`` from a clean clone of commit d8dfce9 with an empty ``build/`` at
 8 threads, started at 2026-12-25 07:49 UTC, into which the later flow
 commits were pulled before the stages they touch began (see
 ``runs/11-release.rst``). Every stage's inputs equal those of a clean run
-of 06c4640. The release commit adds the views that run 11 built (a370e8e),
-the records and the documents, and changes no input of the flow.
+of 06c4640. The commit that carries this note is the release commit.
+Since 06c4640 it adds the views that run 11 built (a370e8e), the records
+and the documents, gives two planted faults their mended form (d1fa5b2,
+1885672) and adds the floorplan and scan check to the project's checks
+(d2c0bf0); none of these changes an input of a stage that builds the
+layout.
 
 Verdict
 -------
@@ -26,7 +30,14 @@ that run. Among them:
 
 The project's own checks all passed on the same layout.
 
-RELEASE_RUN_PLACEHOLDER
+The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
+--release`` on the same final layout at commit 1885672 (11:41 to 12:10
+UTC), also ended in **SIGNOFF PASS**, with 31 checks passed: the 29 above,
+``faults`` (each of the 10 planted faults of ``tests/faults`` failed the
+check or test it targets, and each passed without it) and ``record`` (19
+figures within 2% of ``runs/signoff.csv``). Two earlier release runs on
+the same layout failed ``faults`` on two planted faults of the project's
+own, which were then mended (``runs/11-release.rst``, Release runs).
 
 Views
 -----

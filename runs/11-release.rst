@@ -265,8 +265,10 @@ build/signoff-release -j 8`` in the same clone:
        the final database).
    * - 11:41
      - 1885672
-     - THIRD_RESULT
-     - THIRD_DETAIL
+     - **SIGNOFF PASS**, 31 passed (12:10)
+     - nothing: ``faults`` caught 10 of 10 planted faults, ``record`` found
+       19 of 19 figures within 2% of ``runs/signoff.csv``; ``frozen``,
+       ``antenna`` and ``levels`` not applicable
 
 Not checked
 -----------
@@ -274,5 +276,4 @@ Not checked
 Shift-mode Liberty models were not written or compared. The DRC deck ran
 on the windows that sign-off draws. The repair's own timing after the SLVT swap was not read
 again in a new session; sign-off's worst setup endpoint is
-``tracker.slot_readers[17][7]`` at +5.6 ps. The release run's planted
-faults are recorded in the release notes.
+``tracker.slot_readers[17][7]`` at +5.6 ps. 

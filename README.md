@@ -23,7 +23,9 @@ hands over the views of run 11, a whole `make signoff` from a clean
 checkout whose sign-off run ended in SIGNOFF PASS with 29 checks passed:
 setup and hold at every corner in both modes, port skew, clock slew,
 routing, DRC, LVS, static IR drop, power, the rebuilt views and the goals.
-The project's own checks all pass. Two closure aims that no check judges
+The project's own checks all pass, and the release run
+(`signoff run --release`) passed too, with all 10 planted faults caught.
+Two closure aims that no check judges
 stay open: `clk`'s mean insertion (341.2 ps against 300 ps) and its skew
 (77.3 ps against 50 ps), both listed below and in `tb/pending`.
 
@@ -88,7 +90,6 @@ Open, each with its best figure and what limits it:
 - `LANES` stays at 64, although 32 lanes would synthesize to 52,575 cells
   against 62,415 and come nearer the 48,000 estimate; the specification
   plans 64 and its limits hold the sustained run to 0.8 rows per cycle.
-- The release run's planted faults: see `doc/release.rst`.
 
 ## RTL freeze
 
