@@ -136,8 +136,9 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of run 10's release commit
-68d6353 took 15 minutes (911 s) on this machine with an empty HOME.
+floorplan and scan check. A clean clone of 69a11fc, the commit that
+recorded release 1.0, took 21 minutes (1,278 s) on this machine with an
+empty HOME.
 
 | Command | What it does |
 |---|---|
