@@ -7,7 +7,9 @@ EBP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 EBP_LIB_DIR = $(EBP_PLATFORM)/lib/NLDM
 
 # synthesis through ORFS; the platform overwrites DONT_USE_CELLS, so it goes on
-# make's command line. DFFHQx4 has no scan twin, and SLVT and RVT stay out of
+# make's command line. Yosys names some nets after the source file's absolute
+# path, and run 11's netlist differed from run 10's in those names alone, so
+# the checkout's path is taken out of the netlist that the stages read. DFFHQx4 has no scan twin, and SLVT and RVT stay out of
 # mapping (see config.mk).
 EBP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL *_ASAP7_75t_R
 EBP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -24,8 +26,10 @@ synth: $(EBP_BUILD)/1_synth.v
 $(EBP_BUILD)/1_synth.v: flow/config.mk flow/sdc/ebp_func.sdc $(wildcard rtl/*.v)
 	mkdir -p $(EBP_BUILD)/logs
 	set -o pipefail; $(EBP_ORFS) synth 2>&1 | tee $(EBP_BUILD)/logs/1_synth.log
-	cp $(EBP_ORFS_RESULTS)/1_2_yosys.v $@
+	sed 's|$(CURDIR)/||g' $(EBP_ORFS_RESULTS)/1_2_yosys.v > $@
 	cp $(EBP_BUILD)/orfs/reports/asap7/ebp/base/synth_stat.txt $(EBP_BUILD)/1_synth_stat.txt
+	echo "fingerprint 1_synth: cells $$(awk '/ cells$$/ {print $$1; exit}' $(EBP_BUILD)/1_synth_stat.txt)," \
+		"netlist $$(sha256sum $@ | cut -c1-16)" | tee $(EBP_BUILD)/1_synth.fingerprint
 
 # libraries and settings shared by the stages
 # RVT brings only the clock gate of the RTL and the port driver of the SDC

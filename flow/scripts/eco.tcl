@@ -64,3 +64,4 @@ eco_route $before first $rehung
 # the first round's routed database; the hold rounds, the SLVT swap and the
 # fill follow in sessions of their own (flow/scripts/eco.sh)
 write_db $::env(EBP_OUT)
+ebp_fingerprint eco_round1 $::env(EBP_OUT)

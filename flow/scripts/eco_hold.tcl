@@ -82,16 +82,21 @@ proc eco_snapshot {} {
     }
     return $before
 }
-# locked neighbours left no room for the upsized cells, so legalization may
-# move any cell, and every net of a new, resized or moved cell is routed
-# again; the band's partial blockage, if any, stays out as in the final stage
-proc eco_route {before label {nets {}}} {
+# the legalizer keeps the placement stages' padding, so that a buffer
+# inserted at its load's location does not abut it; it may move any cell,
+# since locked neighbours left no room for upsized cells (run 04). It also
+# takes back the mirroring of cells that it leaves in place (28,500 in a
+# trial on run 02), so those get their orientation back. The band's partial
+# blockage, if any, stays out as in the final stage.
+proc eco_legalize {before label {padded {}}} {
     set block [ord::get_db_block]
     lift_blockages
+    set_placement_padding -global -left $::env(EBP_CELL_PADDING) -right $::env(EBP_CELL_PADDING)
+    if {[llength $padded]} {
+        set padding [expr {$::env(EBP_CELL_PADDING) + 1}]
+        set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
+    }
     detailed_placement
-
-    # the legalizer also takes back the mirroring of cells that it leaves in
-    # place (28,500 in a trial on run 02), so those get their orientation back
     set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -105,6 +110,87 @@ proc eco_route {before label {nets {}}} {
     }
     puts "eco $label: $restored cells mirrored back"
     check_placement -verbose
+}
+
+# signal pins without an access point of the detailed router's pin access
+# analysis. In a clean run of release 1.0's commit the repair's route
+# stopped in its second iteration on a scan input without one (DRT-1231),
+# so every pin is checked before routing
+proc eco_pins_without_access {} {
+    pin_access
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [[$pin getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[llength [$pin getPrefAccessPoints]] == 0} {
+                lappend missing $pin
+            }
+        }
+    }
+    return $missing
+}
+
+# the cells in a row beside an instance, within a micron of it
+proc eco_row_neighbours {inst} {
+    set box [$inst getBBox]
+    set margin [ord::microns_to_dbu 1.0]
+    set found {}
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set near [$other getBBox]
+        if {[$near yMin] == [$box yMin] && [$near xMax] >= [$box xMin] - $margin && [$near xMin] <= [$box xMax] + $margin} {
+            lappend found $other
+        }
+    }
+    return $found
+}
+
+# every pin gets an access point before the route starts: a pin without one
+# is reported with its row neighbours, which of them the repair changed and
+# how far each stands, and that instance is legalized again with one more
+# site of padding on each side; after three placements the stage stops
+# before routing
+proc eco_place_for_access {before label} {
+    eco_legalize $before $label
+    set padded {}
+    for {set attempt 1} {1} {incr attempt} {
+        set missing [eco_pins_without_access]
+        puts "eco $label: [llength $missing] signal pins without an access point after placement $attempt"
+        if {[llength $missing] == 0} {
+            return
+        }
+        foreach pin $missing {
+            set inst [$pin getInst]
+            set name [$inst getName]
+            lassign [$inst getLocation] x y
+            set state [expr {[dict exists $before $name] && [dict get $before $name] eq \
+                [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ? "unchanged" : "changed"}]
+            puts [format "eco %s: no access point for %s/%s, %s %s at (%.3f, %.3f) %s" $label $name \
+                [[$pin getMTerm] getName] $state [[$inst getMaster] getName] \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
+            foreach other [eco_row_neighbours $inst] {
+                set other_name [$other getName]
+                set other_state [expr {[dict exists $before $other_name] && [dict get $before $other_name] eq \
+                    [list [[$other getMaster] getName] [$other getLocation] [$other getOrient]] ? "unchanged" : "changed"}]
+                set gap [expr {max([[$other getBBox] xMin] - [[$inst getBBox] xMax], [[$inst getBBox] xMin] - [[$other getBBox] xMax])}]
+                puts [format "eco %s:   beside it %s %s %s %s, gap %.3f um" $label $other_name $other_state \
+                    [[$other getMaster] getName] [$other getOrient] [ord::dbu_to_microns $gap]]
+            }
+            lappend padded $name
+        }
+        if {$attempt == 3} {
+            error "eco $label: [llength $missing] signal pins without an access point after three placements"
+        }
+        eco_legalize $before $label [lsort -unique $padded]
+    }
+}
+
+# every net of a new, resized or moved cell is routed again
+proc eco_route {before label {nets {}}} {
+    set block [ord::get_db_block]
+    eco_place_for_access $before $label
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -140,6 +226,45 @@ proc eco_route {before label {nets {}}} {
     }
     puts "eco $label: $unrouted signal nets without wires before routing"
     global_route -end_incremental
-    detailed_route -droute_end_iter 30 \
-        -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1
+    eco_detailed_route $label 1
+}
+
+# the detailed route. Should it still stop on a pin without an access point
+# (DRT-1231) although the check above found none, that pin's cell and its row
+# neighbours are reported, every net of theirs is routed globally and in
+# detail again, and the route runs once more; a second stop ends the stage
+proc eco_detailed_route {label attempt} {
+    set failed [catch {detailed_route -droute_end_iter 30 \
+        -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1} message]
+    if {!$failed} {
+        return
+    }
+    if {$attempt > 1 || ![regexp {Pin (\S+) does not have access point} $message -> name]} {
+        error $message
+    }
+    puts "eco $label: the router stopped on $name without an access point ($message)"
+    set pin [[ord::get_db_block] findITerm $name]
+    if {$pin eq "NULL"} {
+        error "eco $label: no pin $name to route again"
+    }
+    set inst [$pin getInst]
+    set cells [concat [list $inst] [eco_row_neighbours $inst]]
+    global_route -start_incremental
+    set nets {}
+    foreach cell $cells {
+        puts [format "eco %s:   %s %s %s at (%.3f, %.3f)" $label [$cell getName] [[$cell getMaster] getName] \
+            [$cell getOrient] {*}[lmap value [$cell getLocation] {ord::dbu_to_microns $value}]]
+        foreach other [$cell getITerms] {
+            set net [$other getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco $label: [dict size $nets] nets of those cells routed again"
+    global_route -end_incremental
+    eco_detailed_route $label [expr {$attempt + 1}]
 }

@@ -32,4 +32,5 @@ if {$worst >= 1.0} {
     puts "eco: $buffers buffers in round $round"
     eco_route $before round$round
     write_db $::env(EBP_OUT)
+    ebp_fingerprint eco_round$round $::env(EBP_OUT)
 }

@@ -24,6 +24,7 @@ require_supplies
 
 set final [file rootname $::env(EBP_OUT)]
 write_db $final.odb
+ebp_fingerprint eco_final $final.odb
 write_def $final.def
 write_verilog $final.v
 write_sdc -no_timestamp $final.sdc

@@ -29,6 +29,7 @@ report_design_area
 
 set final [file rootname $::env(EBP_OUT)]
 write_db $final.odb
+ebp_fingerprint final $final.odb
 write_def $final.def
 write_verilog $final.v
 write_sdc -no_timestamp $final.sdc

@@ -114,8 +114,11 @@ proc legalize {} {
     restore_blockages $lifted
 }
 
+source [file dirname [info script]]/fingerprint.tcl
+
 proc write_stage {} {
     write_db $::env(EBP_OUT)
+    ebp_fingerprint [file rootname [file tail $::env(EBP_OUT)]] $::env(EBP_OUT)
 }
 
 # worst setup and hold slack at each corner, and the total of each
