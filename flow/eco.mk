@@ -20,7 +20,6 @@ $(EBP_PRE)/parasitics/SS.spef $(EBP_PRE)/parasitics/FF.spef &: $(EBP_BUILD)/6_fi
 
 eco: $(EBP_ECO)/6_final.gds
 
-$(EBP_ECO)/6_final.odb: export EBP_CORNERS = slow fast
 $(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
 		flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_extract.tcl \
 		flow/scripts/eco_round.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef

@@ -50,9 +50,15 @@ export EBP_REPORTS = $(EBP_BUILD)/reports
 export EBP_SIGNAL_LAYERS = M2-M7
 export EBP_CLOCK_LAYERS = M4-M7
 
-# placement works on setup alone, at the slow corner; the fast corner joins
-# with hold repair after the clock tree
-export EBP_CORNERS = slow
+# every stage loads both corners. The tree stages' setting of both used to
+# be target-specific, and make passes such a setting on to every
+# prerequisite built for that target: under make signoff every stage from
+# the floorplan on ran with both corners (and the router's GUI session),
+# while make place ran placement with the slow corner alone, and the two
+# placements differed (253 against 230 buffers of electrical repair on run
+# 11's input). Each stage's settings now depend on nothing but the stage:
+# one value here, and private target-specific ones below.
+export EBP_CORNERS = slow fast
 
 # scan flip-flops may be resized; RVT serves only the clock gate named in the RTL
 export EBP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
@@ -137,11 +143,9 @@ $(EBP_BUILD)/placed.png: $(EBP_BUILD)/3_place.odb flow/scripts/picture.tcl
 # clock trees, then the control tree's delay and timing repair at both corners
 cts: $(EBP_BUILD)/4_cts.odb
 
-$(EBP_BUILD)/4_1_clock_tree.odb: export EBP_CORNERS = slow fast
 $(EBP_BUILD)/4_1_clock_tree.odb: $(EBP_BUILD)/3_place.odb flow/scripts/cts.tcl
 	$(call ebp_stage,cts,$<)
 
-$(EBP_BUILD)/4_cts.odb: export EBP_CORNERS = slow fast
 $(EBP_BUILD)/4_cts.odb: $(EBP_BUILD)/4_1_clock_tree.odb flow/scripts/cts_repair.tcl
 	$(call ebp_stage,cts_repair,$<)
 
@@ -150,12 +154,10 @@ route: $(EBP_BUILD)/5_route.odb
 
 # the router's usage map is filled only with the GUI running, so this stage
 # runs it off screen
-$(EBP_BUILD)/5_1_grt.odb: export EBP_CORNERS = slow fast
-$(EBP_BUILD)/5_1_grt.odb: EBP_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(EBP_THREADS) -exit
+$(EBP_BUILD)/5_1_grt.odb: private EBP_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -threads $(EBP_THREADS) -exit
 $(EBP_BUILD)/5_1_grt.odb: $(EBP_BUILD)/4_cts.odb flow/scripts/global_route.tcl
 	$(call ebp_stage,global_route,$<)
 
-$(EBP_BUILD)/5_route.odb: export EBP_CORNERS = slow fast
 $(EBP_BUILD)/5_route.odb: $(EBP_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	$(call ebp_stage,detail_route,$<)
 
@@ -163,7 +165,6 @@ $(EBP_BUILD)/5_route.odb: $(EBP_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 # from the DEF's folder because the KLayout technology finds its LEFs from there
 final: $(EBP_BUILD)/6_final.gds
 
-$(EBP_BUILD)/6_final.odb: export EBP_CORNERS = slow fast
 $(EBP_BUILD)/6_final.odb: $(EBP_BUILD)/5_route.odb flow/scripts/final.tcl
 	$(call ebp_stage,final,$<)
 

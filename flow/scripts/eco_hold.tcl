@@ -82,16 +82,19 @@ proc eco_snapshot {} {
     }
     return $before
 }
-# the legalizer keeps the placement stages' padding, so that a buffer
-# inserted at its load's location does not abut it; it may move any cell,
-# since locked neighbours left no room for upsized cells (run 04). It also
-# takes back the mirroring of cells that it leaves in place (28,500 in a
-# trial on run 02), so those get their orientation back. The band's partial
-# blockage, if any, stays out as in the final stage.
+# the legalizer may move any cell, since locked neighbours left no room for
+# upsized cells (run 04); it also takes back the mirroring of cells that it
+# leaves in place (28,500 in a trial on run 02), so those get their
+# orientation back. The band's partial blockage, if any, stays out as in the
+# final stage. Cells named in PADDED keep one site more than the placement
+# stages' padding on each side; the others get none, as in run 11: with the
+# placement stages' padding on every cell, a trial on run 11's final layout
+# moved 3,457 cells for 24 new buffers (28 without it) and its incremental
+# global route had not ended after 30 minutes.
 proc eco_legalize {before label {padded {}}} {
     set block [ord::get_db_block]
     lift_blockages
-    set_placement_padding -global -left $::env(EBP_CELL_PADDING) -right $::env(EBP_CELL_PADDING)
+    set_placement_padding -global -left 0 -right 0
     if {[llength $padded]} {
         set padding [expr {$::env(EBP_CELL_PADDING) + 1}]
         set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
