@@ -107,3 +107,16 @@ check-pins:
 	mkdir -p $(CHECKS_OUT)
 	set -o pipefail; tclsh checks/pin_lef.tcl $(EBP_PINS_VIEWS)/ebp.lef $(EBP_TECH_LEF) $(EBP_PINS_VIEWS)/ebp_west.pins \
 		$(EBP_PINS_VIEWS)/ebp_east.pins | tee $(CHECKS_OUT)/pins.log
+
+# probe of the repair's pin access check on a routed database: clean as
+# written, and failing on a cell whose only pin nothing can reach
+EBP_PROBE_DB ?= build/ebp/eco/6_final.odb
+EBP_PROBE_CELL ?= accumulate.lane\[39\].unit.holding\[0\]$$_DFF_P_
+
+.PHONY: probe-pin-access
+
+probe-pin-access:
+	mkdir -p $(CHECKS_OUT)
+	set -o pipefail; EBP_IN=$(EBP_PROBE_DB) EBP_PROBE_CELL='$(EBP_PROBE_CELL)' \
+		$(EBP_OPENROAD) checks/pin_access_probe.tcl 2>&1 | tee $(CHECKS_OUT)/pin_access_probe.log | grep "^probe"
+	grep -q "^probe: pass" $(CHECKS_OUT)/pin_access_probe.log

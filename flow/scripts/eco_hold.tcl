@@ -119,9 +119,35 @@ proc eco_legalize {before label {padded {}}} {
 # analysis. In a clean run of release 1.0's commit the repair's route
 # stopped in its second iteration on a scan input without one (DRT-1231),
 # so every pin is checked before routing
+# runs a command and, should it fail, fails with its log's error lines,
+# since OpenROAD's Tcl error holds only the message's number
+proc eco_logged {args} {
+    unset -nocomplain ::eco_log
+    if {[catch {tee -variable ::eco_log $args} message]} {
+        set lines {}
+        if {[info exists ::eco_log]} {
+            set lines [lsearch -all -inline -regexp [split $::eco_log \n] {ERROR}]
+        }
+        error [join [concat $lines [list $message]] "; "]
+    }
+}
+
 proc eco_pins_without_access {} {
-    pin_access
     set missing {}
+    # the analysis itself stops on a pin that no access point of its kind of
+    # cell reaches (DRT-0073, seen on the pin access probe's blocked cell);
+    # the error names only the message, so the pin is read from the log
+    if {[catch {eco_logged pin_access} message]} {
+        if {![regexp {No access point for (\S+) } $message -> name]} {
+            error $message
+        }
+        set pin [[ord::get_db_block] findITerm $name]
+        if {$pin eq "NULL"} {
+            error $message
+        }
+        puts "eco: the router's pin access analysis stopped: $message"
+        return [list $pin]
+    }
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         foreach pin [$inst getITerms] {
@@ -237,7 +263,7 @@ proc eco_route {before label {nets {}}} {
 # neighbours are reported, every net of theirs is routed globally and in
 # detail again, and the route runs once more; a second stop ends the stage
 proc eco_detailed_route {label attempt} {
-    set failed [catch {detailed_route -droute_end_iter 30 \
+    set failed [catch {eco_logged detailed_route -droute_end_iter 30 \
         -output_drc $::env(EBP_REPORTS)/6_eco_${label}_drc.rpt -verbose 1} message]
     if {!$failed} {
         return
