@@ -1,6 +1,13 @@
 Run 11: closure and release run
 ===============================
 
+A clean rebuild did not reproduce this run: a release check of b428f43
+parted from it at the global route and stopped in the repair's route, and
+run 12 found three causes (the checkout's path in net names, settings that
+followed the make goal, and detailed placement giving two flip-flops
+another orientation on the same input); see "Run 12: clean rebuild and
+release 1.0.1", section "Where earlier runs parted".
+
 Run 11 is ``make signoff-pre`` on a clean clone of commit d8dfce9 with an
 empty ``build/`` at 8 threads, started at 2026-12-25 07:49 UTC, followed
 in the same clone by ``make views`` and ``make signoff

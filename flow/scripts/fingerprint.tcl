@@ -1,8 +1,8 @@
 # a stage's fingerprint, so that two runs of one commit can be compared stage
 # by stage: cells and nets, a hash of the placement without names (master,
 # location, orientation and status of every cell, sorted), a hash of the
-# names with their placement, the routed wire length and the number of nets
-# with wires, the worst setup and hold slack of each loaded corner where the
+# names with their placement, the number of nets with wires and the size of
+# their encoding, the worst setup and hold slack of each loaded corner where the
 # constraints are read, and a hash of the written database. It is printed to
 # the log and written beside the database as NAME.fingerprint.
 proc ebp_sha256 {text} {
@@ -26,7 +26,10 @@ proc ebp_fingerprint {label database {out ""}} {
         lappend places $line
         lappend names "[$inst getName] $line"
     }
-    set length 0
+    # the wire's own length reaches Tcl only as a pointer, so the routing is
+    # counted by its encoding: wire elements (opcodes) and data words
+    set elements 0
+    set words 0
     set routed 0
     set nets 0
     foreach net [$block getNets] {
@@ -34,13 +37,14 @@ proc ebp_fingerprint {label database {out ""}} {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             incr routed
-            incr length [$wire getLength]
+            incr elements [$wire count]
+            incr words [$wire length]
         }
     }
     set fields [list "cells [llength $places]" "nets $nets" \
         "placement [ebp_sha256 [join [lsort $places] \n]]" \
         "names [ebp_sha256 [join [lsort $names] \n]]" \
-        [format "wire %.1f um on %d nets" [ord::dbu_to_microns $length] $routed]]
+        "wires on $routed nets, $elements elements, $words words"]
     if {[llength [sta::all_clocks]] > 0} {
         foreach corner $::env(EBP_CORNERS) {
             foreach {side check} {max setup min hold} {
