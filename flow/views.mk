@@ -10,7 +10,10 @@ EBP_VIEWS_TEXT = ebp.lef ebp_slow.lib ebp_fast.lib ebp_func.sdc ebp_shift.sdc eb
 views: $(EBP_VIEWS)/ebp.gds $(EBP_VIEWS)/ebp.v $(EBP_VIEWS)/ebp_SS.spef $(EBP_VIEWS)/ebp_FF.spef \
 	$(addprefix $(EBP_VIEWS)/,$(EBP_VIEWS_TEXT))
 
-# one session a corner and mode: $(1) corner, $(2) mode
+# one session a corner and mode: $(1) corner, $(2) mode. Each Liberty
+# view's timing groups are then put in a fixed order (flow/scripts/lib_order.py),
+# since the writer's order of a pin's arcs to two clocks changed between two
+# runs of one commit (run 12 and run 12b), and sign-off compares in order
 define ebp_views
 	mkdir -p $(EBP_VIEWS) $(EBP_BUILD)/logs
 	set -o pipefail; EBP_IN=$(EBP_VIEWS_IN) EBP_VIEWS=$(EBP_VIEWS) EBP_CORNERS=$(1) EBP_MODE=$(2) \
@@ -24,11 +27,14 @@ $(EBP_VIEWS)/ebp.gds: $(basename $(EBP_VIEWS_IN)).gds
 
 # abstract, netlist, parasitics and the slow model
 $(EBP_VIEWS)/ebp.lef $(EBP_VIEWS)/ebp.v $(EBP_VIEWS)/ebp_SS.spef $(EBP_VIEWS)/ebp_FF.spef $(EBP_VIEWS)/ebp_slow.lib \
-		$(EBP_VIEWS)/arrivals_func_slow.tcl &: $(EBP_VIEWS_IN) flow/scripts/views.tcl flow/sdc/ebp_func.sdc
+		$(EBP_VIEWS)/arrivals_func_slow.tcl &: $(EBP_VIEWS_IN) flow/scripts/views.tcl flow/sdc/ebp_func.sdc \
+		flow/scripts/lib_order.py
 	$(call ebp_views,slow,func)
+	python3 flow/scripts/lib_order.py $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_slow.lib
 
 $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_func.sdc &: $(EBP_VIEWS)/arrivals_func_slow.tcl
 	$(call ebp_views,fast,func)
+	python3 flow/scripts/lib_order.py $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp_fast.lib
 
 $(EBP_VIEWS)/arrivals_shift_slow.tcl: $(EBP_VIEWS)/arrivals_func_slow.tcl flow/sdc/ebp_shift.sdc
 	$(call ebp_views,slow,shift)
