@@ -85,7 +85,7 @@ for setup and 28 ps for hold), because the two domains exchange
 single-cycle paths inside the macro. Both clocks are timed as driven by
 ``BUFx4_ASAP7_75t_R``. The chip's clock tree must balance the copies'
 clock pins to its own registers with the mean insertion delay of each
-clock inside the macro, measured by sign-off on run 11's final layout:
+clock inside the macro, measured by sign-off on run 12's final layout:
 
 .. list-table::
    :header-rows: 1
@@ -95,12 +95,12 @@ clock inside the macro, measured by sign-off on run 11's final layout:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 341.2
-     - 267.6
-     - 227.5
+     - 340.6
+     - 267.0
+     - 226.9
    * - ``ctl_clk``
-     - 334.3
-     - 249.1
+     - 334.6
+     - 249.2
      - 198.6
 
 The Liberty models carry these delays in their arcs.
@@ -166,7 +166,7 @@ must leave each port at least the time below and drive and load it no harder.
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
 
-The slack of each port group on run 11's final layout, flat with the
+The slack of each port group on run 12's final layout, flat with the
 views' parasitics (the flat side of ``make check-model``, whose SPEF equals
 sign-off's), in ps:
 
@@ -179,87 +179,87 @@ sign-off's), in ps:
      - Hold at SS
      - Hold at FF
    * - ``s_off_`` inputs
-     - 263.2
-     - 390.1
-     - 42.1
-     - 7.8
+     - 263.6
+     - 389.7
+     - 41.8
+     - 8.2
    * - ``s_off_`` outputs
-     - 334.7
-     - 423.0
-     - 167.4
-     - 88.0
+     - 335.5
+     - 423.5
+     - 166.8
+     - 87.5
    * - ``s_idx_`` inputs
-     - 166.2
-     - 340.8
-     - 55.6
-     - 19.6
+     - 163.7
+     - 339.0
+     - 55.1
+     - 19.8
    * - ``s_idx_`` outputs
      - 393.7
-     - 459.0
+     - 459.3
      - 115.3
-     - 56.9
+     - 56.6
    * - ``pt_in_`` inputs
-     - 267.7
-     - 371.6
-     - 37.0
-     - 11.2
+     - 266.6
+     - 370.4
+     - 36.7
+     - 11.8
    * - ``pt_out_`` outputs
-     - 189.9
-     - 335.7
-     - 105.9
-     - 50.7
+     - 186.9
+     - 336.0
+     - 105.4
+     - 49.5
    * - ``m_out_`` inputs
-     - 257.0
-     - 386.9
-     - 54.4
-     - 18.6
+     - 259.4
+     - 387.5
+     - 53.1
+     - 18.4
    * - ``m_out_`` outputs
-     - 37.2
-     - 210.9
+     - 44.9
+     - 219.8
      - 122.4
-     - 58.5
+     - 57.3
    * - ``m_axi_`` inputs
-     - 92.5
-     - 209.2
-     - 32.1
-     - 4.0
+     - 91.7
+     - 193.5
+     - 34.0
+     - 7.3
    * - ``m_axi_`` outputs
-     - 254.4
-     - 344.8
-     - 107.8
-     - 52.4
+     - 226.4
+     - 322.9
+     - 106.7
+     - 51.5
    * - ``s_ctl_`` inputs
-     - 578.0
-     - 732.8
-     - 36.0
-     - 11.3
+     - 495.1
+     - 693.2
+     - 49.0
+     - 18.0
    * - ``s_ctl_`` outputs
-     - 748.3
-     - 832.0
-     - 107.5
-     - 50.7
+     - 747.1
+     - 830.2
+     - 108.8
+     - 51.9
    * - ``resets`` inputs
-     - 60.0
-     - 223.8
-     - 61.1
-     - 25.4
+     - 56.4
+     - 221.5
+     - 60.5
+     - 24.4
    * - ``scan`` inputs
-     - 185.5
-     - 287.5
-     - 25.8
-     - 16.0
+     - 186.3
+     - 286.4
+     - 26.9
+     - 16.9
    * - ``scan`` outputs
-     - 101.2
-     - 235.8
-     - 159.9
-     - 79.4
+     - 101.4
+     - 236.9
+     - 159.6
+     - 78.5
 
 Every group meets its budget at both corners. The lowest margins are the
 ``m_out_`` outputs' setup at SS (37.2 ps) and the AXI4 inputs' hold at FF
 (4.0 ps).
 
 Sign-off limits the skew of the macro's port registers against the mean
-clock arrival to 5% of the period (47.15 ps for ``clk``). On run 11 it is 27.4 ps at SS, 20.7 ps at TT and 21.9 ps at FF.
+clock arrival to 5% of the period (47.15 ps for ``clk``). On run 12 it is 27.0 ps at SS, 20.4 ps at TT and 18.3 ps at FF.
 
 Hand-off views
 --------------
@@ -357,7 +357,7 @@ Liberty power plus the specification's figure (3.0 mW for each 256x128 and
 64x256 macro, 1.0 mW for the 256x32 and 128x64), which makes the memory
 figures pessimistic.
 
-Measured on run 11's final layout at TT with the activity of the sustained
+Measured on run 12's final layout at TT with the activity of the sustained
 run (``flow/scripts/power_groups.py`` on sign-off's instance table):
 
 .. list-table::
@@ -374,12 +374,12 @@ run (``flow/scripts/power_groups.py`` on sign-off's instance table):
    * - other repair buffers
      - 4.5
    * - other logic
-     - 6.1
+     - 6.2
    * - memories (Liberty)
      - 27.2
 
-Sign-off's total is 88.7 mW, with the specification's 20 mW for the
-memories on top of their Liberty power. The macro's own drop on run 11's
+Sign-off's total is 88.8 mW, with the specification's 20 mW for the
+memories on top of their Liberty power. The macro's own drop on run 12's
 layout is 1.47% on ``VDD`` (10.3 mV, at the queue register file) and 1.85%
 on ``VSS`` (12.9 mV) at 0.70 V, so the chip's grid, package and bumps may
 drop 1.53% of the supply on ``VDD`` and 1.15% on ``VSS``, the 3% less the
@@ -393,13 +393,14 @@ see the pads at other heights over the same uniform mesh.
 Known limits and open items
 ---------------------------
 
-- ``clk``'s skew inside the macro is 77.3 ps at SS (run 11): lane 9's row
-  registers lie in two groups 48 um apart, and their gated tree is rooted
-  43 um from the gate. Port registers stay
-  within 27.4 ps of the mean, which the port budgets count from.
+- ``clk``'s skew inside the macro is 77.8 ps at SS (run 12). On run 11's
+  layout (77.3 ps), whose cause was read there and not again on run 12's,
+  lane 9's row registers lie in two groups 48 um apart, and their gated
+  tree is rooted 43 um from the gate. Port registers stay
+  within 27.0 ps of the mean, which the port budgets count from.
 - The SRAM macros have typical timing views only, so every figure that
   involves them is an estimate, and their layouts are empty cells in the
   GDS.
-- The timing models agree with flat timing within 2.56 ps (run 11); their
+- The timing models agree with flat timing within 2.56 ps (run 12); their
   arcs are written under the SDC's port drivers, whose delay into each pin
   is taken back out, so a top adds its own driver once.

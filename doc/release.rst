@@ -1,43 +1,48 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 of ``ebp`` hands over the views of run 11, a ``make
-signoff`` from a clean clone of commit d8dfce9 with an empty ``build/`` at
-8 threads, started at 2026-12-25 07:49 UTC, into which the later flow
-commits were pulled before the stages they touch began (see
-``runs/11-release.rst``). Every stage's inputs equal those of a clean run
-of 06c4640. The commit that carries this note is the release commit.
-Since 06c4640 it adds the views that run 11 built (a370e8e), the records
-and the documents, gives two planted faults their mended form (d1fa5b2,
-1885672) and adds the floorplan and scan check to the project's checks
-(d2c0bf0); none of these changes an input of a stage that builds the
-layout.
+Release 1.0.1 of ``ebp`` hands over the layout and views of run 12, a
+``make signoff`` from a clean clone of commit 29f85c9 with an empty
+``build/`` at 8 threads, started at 2026-12-25 18:35 UTC, into which no
+commit was pulled while it ran (see ``runs/12-rebuild.rst``). The release
+commit is 2e2da00: since 29f85c9 it adds run 12's seven text views
+(bd21e8d) and the record of run 12's sign-off figures
+(``runs/signoff.csv``); neither is an input of a stage that builds the
+layout. A second clean run of 29f85c9 beside it (run 12b) gave the same
+fingerprint at every stage, the final database's hash included.
+
+Release 1.0.1 replaces release 1.0 (run 11), which was not a whole clean
+run: later commits were pulled into its clone between stages, and a clean
+run of the commit after it parted from it at the global route and stopped
+in the repair's route. Run 12's record gives the three causes that were
+found and what now keeps the verdict.
 
 Verdict
 -------
 
-**SIGNOFF PASS.** Run 11's sign-off run (``make signoff
-EBP_RECORD=--record``, 09:59 to 10:24 UTC) passed 29 checks; ``frozen``,
-``antenna``, ``levels``, ``faults`` and ``record`` had nothing to judge in
-that run. Among them:
+**SIGNOFF PASS.** Sign-off of run 12's final layout at bd21e8d
+(``signoff run signoff/ebp.toml -D layout=build/ebp/eco --record``, 20:07
+to 20:27 UTC) passed 29 checks; ``frozen``, ``antenna``, ``levels``,
+``faults`` and ``record`` had nothing to judge in that run. Among them:
 
-- ``slack``: setup and hold at every corner in both modes, setup +5.6 ps at
-  SS, hold +4.9 ps at FF;
-- ``clocks``: port skew 27.4 ps at SS, clock slew 35.1 ps at TT;
+- ``slack``: setup and hold at every corner in both modes, setup +6.6 ps
+  at SS, hold +7.4 ps at FF;
+- ``clocks``: port skew 27.0 ps at SS, clock slew 34.0 ps at TT;
 - ``routing`` (0 markers), ``drc`` (no deck marker), ``lvs`` (clean, no GDS
   wire missing) and ``ir`` (1.47% on ``VDD``, 1.85% on ``VSS``);
 - ``rebuilt`` (7 of 7 views) and ``goals``.
 
-The project's own checks all passed on the same layout.
+The project's own checks all passed on the same layout, in run 12's
+``make signoff``.
 
 The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
---release`` on the same final layout at commit 1885672 (11:41 to 12:10
-UTC), also ended in **SIGNOFF PASS**, with 31 checks passed: the 29 above,
-``faults`` (each of the 10 planted faults of ``tests/faults`` failed the
-check or test it targets, and each passed without it) and ``record`` (19
-figures within 2% of ``runs/signoff.csv``). Two earlier release runs on
-the same layout failed ``faults`` on two planted faults of the project's
-own, which were then mended (``runs/11-release.rst``, Release runs).
+--release`` on the same layout at 2e2da00 (from 20:33 UTC): ended in **SIGNOFF PASS** at 20:53 with 31 checks passed: the 29 above, ``faults`` (each of the 10 planted faults of ``tests/faults`` failed the check or test that it targets, and each passed without it) and ``record`` (19 figures within 2% of ``runs/signoff.csv``).
+
+``make signoff`` itself did not end in SIGNOFF PASS in either clean run of
+29f85c9: run 12's sign-off run was killed by the kernel's out-of-memory
+killer while three sign-off runs shared the machine, and run 12b's failed
+only ``rebuilt``, since 29f85c9 held release 1.0's views; a commit cannot
+hold the views of a layout before that layout exists.
 
 Views
 -----
@@ -50,13 +55,13 @@ Views
      - Size (bytes)
    * - GDS
      - ``build/ebp/views/ebp.gds``
-     - 113,260,328
+     - 113,637,078
    * - Netlist
      - ``build/ebp/views/ebp.v``
-     - 22,554,618
+     - 22,547,400
    * - SPEF, SS and FF
      - ``build/ebp/views/ebp_SS.spef``, ``ebp_FF.spef``
-     - 119,801,740 each
+     - 121,417,513 each
    * - LEF
      - ``views/ebp.lef``
      - committed
@@ -72,13 +77,17 @@ Views
 
 The built views come from ``make views`` on ``build/ebp/eco/6_final.odb``,
 which ``make signoff`` runs, and are not committed. The committed text
-views are the ones that run 11 built. The memories appear in the GDS as
-empty cells of their names, since the kit's memory models have no layout.
+views at 2e2da00 are the ones that run 12 built. From e7e5b35 on, the
+committed Liberty views are the same views with each pin's timing groups
+in the fixed order that the flow now writes (same entries), since run 12b
+wrote one pin's arcs in the other order. The memories appear in the GDS
+as empty cells of their names, since the kit's memory models have no
+layout.
 
 Open items
 ----------
 
 No sign-off check is open. Two closure aims that no check judges stand in
 ``tb/pending`` with their figures, and the README gives their cause:
-``clk``'s mean insertion (341.2 ps against 300 ps) and its skew (77.3 ps
+``clk``'s mean insertion (340.6 ps against 300 ps) and its skew (77.8 ps
 against 50 ps) at SS.

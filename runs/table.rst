@@ -140,3 +140,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 70,141
      - 32,109
      - 11-release.rst
+   * - 12
+     - 29f85c9, clean clone, nothing pulled in (RTL d1bea50); 12b the same beside it
+     - ``make signoff`` from a clean checkout: release 1.0.1; sign-off of its layout at bd21e8d SIGNOFF PASS
+     - +6.6 (sign-off)
+     - 0
+     - +7.4 (sign-off; SS +10.8)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 70,123
+     - 32,109
+     - 12-rebuild.rst
