@@ -177,9 +177,9 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of 69a11fc, the commit that
-recorded release 1.0, took 21 minutes (1,278 s) on this machine with an
-empty HOME.
+floorplan and scan check. A clean clone of 8e81410, the commit that
+records release 1.0.1, took 20 minutes (1,211 s) on this machine with an
+empty HOME, beside run 13.
 
 | Command | What it does |
 |---|---|
