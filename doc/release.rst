@@ -44,6 +44,14 @@ killer while three sign-off runs shared the machine, and run 12b's failed
 only ``rebuilt``, since 29f85c9 held release 1.0's views; a commit cannot
 hold the views of a layout before that layout exists.
 
+Run 13, a clean ``make signoff`` of e7e5b35 (the release commit's flow,
+with the Liberty timing groups put in a fixed order and the committed
+Liberty views ordered so) with nothing pulled in, started at 20:34 UTC,
+ended in **SIGNOFF PASS** by itself at 22:16 with 30 checks passed, and
+the project's checks all passed. Every stage's fingerprint equals run
+12's, final database included, and its views equal the committed ones.
+The release run on its layout at e7e5b35 (from 22:26): **SIGNOFF PASS** at 22:44, 31 checks passed, with 10 of 10 planted faults caught and 19 of 19 recorded figures within 2%.
+
 Views
 -----
 

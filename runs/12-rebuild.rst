@@ -306,7 +306,7 @@ Stage fingerprints
 ------------------
 
 ``runs/12-fingerprints.txt`` holds every stage's fingerprint line of run
-12 and of run 12b, copied from their build folders. ``tools/compare_fingerprints.sh``
+12, of run 12b and of run 13, copied from their build folders. ``tools/compare_fingerprints.sh``
 on the two folders reports every stage the same, from the netlist to the
 final database (17 stages, database hashes included).
 
@@ -354,10 +354,32 @@ Run 12 against run 11:
      - setup +6.6 ps at SS, hold +7.4 ps at FF
      - +5.6 ps, +4.9 ps
 
+Run 13
+------
+
+Run 13 is ``make signoff`` on a clean clone of e7e5b35 (``/work/clean13``,
+empty ``build/``, 8 threads), started at 20:34 UTC with nothing pulled in,
+beside the sign-off and release runs above and a CI run. e7e5b35's
+committed views are run 12's, with the Liberty timing groups ordered.
+
+- Every stage's fingerprint equals run 12's, from the netlist to the final
+  database (17 stages, database hashes included).
+- Its views are byte-equal to the committed ones; ``rebuilt`` passed 7 of 7.
+- ``make signoff`` ended in **SIGNOFF PASS** at 22:16 with 30 checks passed
+  (``record`` 19 of 19 within 2% of run 12's record; ``frozen``,
+  ``antenna``, ``levels`` and ``faults`` not applicable), and the project's
+  checks all passed at 22:22. Its sign-off figures equal run 12's.
+- Stage times: synthesis 20:36, placement 20:49, tree 20:56, global route
+  20:57, detailed route and GDS 21:18, sign-off of the routed database
+  21:31, repair 21:57, views 22:00; 1 hour 48 minutes in all.
+- The release run on its layout at e7e5b35 (``signoff run --release``, from
+  22:26): **SIGNOFF PASS** at 22:44, 31 checks passed: faults caught 10 of 10 planted faults and record found 19 of 19 figures within 2% of runs/signoff.csv; frozen, antenna and levels not applicable.
+
 Not checked
 -----------
 
 The release check's database, and so the neighbourhood of the pin on
 which its repair stopped, was not on this machine. Which step of the
 detailed placement stage gave run 11 its two orientations was not found.
-Run 13, a clean ``make signoff`` of e7e5b35, was started at 20:34 UTC and was still running when this record was written; its result is not part of release 1.0.1.
+The pictures are drawn from run 12's layout; run 13's, whose fingerprint is
+the same, was not drawn.

@@ -151,3 +151,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 70,123
      - 32,109
      - 12-rebuild.rst
+   * - 13
+     - e7e5b35, clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS by itself, every fingerprint equal to run 12's
+     - +6.6 (sign-off)
+     - 0
+     - +7.4 (sign-off; SS +10.8)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 70,123
+     - 32,109
+     - 12-rebuild.rst (Run 13)

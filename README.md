@@ -33,6 +33,13 @@ sign-off run was killed by the kernel's out-of-memory killer while three
 sign-off runs shared the machine, and run 12b's failed only `rebuilt`,
 since the commit they ran held release 1.0's views (see run 12's record).
 
+Run 13, a clean `make signoff` of e7e5b35 (run 12's views committed, the
+Liberty timing groups in a fixed order) with nothing pulled in, ended in
+SIGNOFF PASS by itself with 30 checks passed and all project checks
+passing; every stage's fingerprint equals run 12's, and its views equal
+the committed ones. Its release run (`signoff run --release` at e7e5b35) also ended in
+SIGNOFF PASS, 31 checks passed, 10 of 10 planted faults caught.
+
 Release 1.0 (run 11) was not a whole clean `make signoff`: later commits
 were pulled into its clone between stages, and a clean run of the commit
 after it did not reproduce it. Run 12 found why: the checkout's path in net
@@ -118,8 +125,9 @@ Open, each with its best figure and what limits it:
 - A clean `make signoff` of a commit whose committed views come from an
   earlier layout fails `rebuilt`: the views of a layout can only be
   committed after it is built. Run 12b failed so; the views were then
-  committed (bd21e8d) and sign-off of the same layout passed. Run 13, a
-  clean run of e7e5b35 whose committed views are run 12's, was started to show that such a run passes; it was still running when this was written.
+  committed (bd21e8d) and sign-off of the same layout passed, and run 13,
+  a clean run of e7e5b35 whose committed views are run 12's, passed by
+  itself. A flow change that moves the layout needs the same two steps.
 - Not reproduced on this machine: the release check's stop in the repair's
   route (DRT-1231 on `accumulate.lane[39].unit.holding[0]`'s scan input).
   Its database was not here; the check before routing and the second route
