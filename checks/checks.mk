@@ -34,7 +34,7 @@ check-scan: checks-database
 	set -o pipefail; EBP_NETLIST=$(EBP_SCAN_NETLIST) EBP_CHAINS=$(CHECKS_SCAN)/chains.txt \
 		$(CHECKS_OPENROAD) checks/scan_trace.tcl | grep -E "^(chain|scan|FAIL)" | tee $(CHECKS_OUT)/scan.log
 	iverilog -g2005 -o $(CHECKS_SCAN)/bench -s scan_bench checks/scan_bench.v $(EBP_SCAN_NETLIST) \
-		$(CHECKS_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v rtl/macros/*.v
+		$(CHECKS_SCAN)/cells.v sim/ICGx1_ASAP7_75t_R.v sim/ICG_ASAP7_75t_L.v rtl/macros/*.v
 	set -o pipefail; vvp -n $(CHECKS_SCAN)/bench +chains=$(CHECKS_SCAN)/chains.txt | tee -a $(CHECKS_OUT)/scan.log
 	grep -q "^PASS" $(CHECKS_OUT)/scan.log
 

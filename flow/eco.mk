@@ -22,7 +22,7 @@ eco: $(EBP_ECO)/6_final.gds
 
 $(EBP_ECO)/6_final.odb: $(EBP_BUILD)/6_final.odb flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_clock.tcl \
 		flow/scripts/eco_slew.tcl flow/scripts/eco_vt.tcl flow/scripts/eco_hold.tcl flow/scripts/eco_extract.tcl \
-		flow/scripts/eco_round.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
+		flow/scripts/eco_open.tcl flow/scripts/eco_round.tcl flow/scripts/eco_setup.tcl $(EBP_ECO_SPEF)/SS.spef $(EBP_ECO_SPEF)/FF.spef
 	mkdir -p $(EBP_ECO) $(EBP_BUILD)/logs $(EBP_REPORTS)
 	EBP_IN=$< EBP_ECO=$(EBP_ECO) EBP_LOGS=$(EBP_BUILD)/logs EBP_SPEF_SS=$(EBP_ECO_SPEF)/SS.spef \
 		EBP_SPEF_FF=$(EBP_ECO_SPEF)/FF.spef EBP_OPENROAD="$(EBP_OPENROAD)" bash flow/scripts/eco.sh

@@ -140,10 +140,20 @@ picture: $(EBP_BUILD)/placed.png
 $(EBP_BUILD)/placed.png: $(EBP_BUILD)/3_place.odb flow/scripts/picture.tcl
 	EBP_IN=$< EBP_OUT=$@ $(EBP_OPENROAD) flow/scripts/picture.tcl
 
-# clock trees, then the control tree's delay and timing repair at both corners
+# the clock gates planned (split into compact groups, each gate at its
+# group's centroid), the clock trees, then the control tree's delay and
+# timing repair at both corners
 cts: $(EBP_BUILD)/4_cts.odb
 
-$(EBP_BUILD)/4_1_clock_tree.odb: $(EBP_BUILD)/3_place.odb flow/scripts/cts.tcl
+# a gate drives at most this many registers, spread over at most this many
+# um (width plus height)
+export EBP_GATE_GROUP = 8
+export EBP_GATE_SPAN = 16
+
+$(EBP_BUILD)/4_0_gates.odb: $(EBP_BUILD)/3_place.odb flow/scripts/gates.tcl
+	$(call ebp_stage,gates,$<)
+
+$(EBP_BUILD)/4_1_clock_tree.odb: $(EBP_BUILD)/4_0_gates.odb flow/scripts/cts.tcl
 	$(call ebp_stage,cts,$<)
 
 $(EBP_BUILD)/4_cts.odb: $(EBP_BUILD)/4_1_clock_tree.odb flow/scripts/cts_repair.tcl

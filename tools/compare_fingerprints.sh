@@ -9,7 +9,7 @@ a=$1
 b=$2
 status=0
 stages="1_synth 2_1_floorplan 2_2_pins 2_3_macros 2_4_taps 2_5_pdn 2_6_scan_swap 3_1_global_place
-    3_2_scan_stitch 3_3_detail_place 4_1_clock_tree 4_cts 5_1_grt 5_route 6_final
+    3_2_scan_stitch 3_3_detail_place 4_0_gates 4_1_clock_tree 4_cts 5_1_grt 5_route 6_final
     eco/round1 eco/round2 eco/round3 eco/round4 eco/6_final"
 for stage in $stages; do
     fa=$a/$stage.fingerprint

@@ -28,12 +28,23 @@ if {![llength $memory_pins]} {
 
 # clock trees in SLVT, whose buffers are a fifth faster than LVT at the slow
 # corner; the band's partial blockage would push its registers' leaf
-# buffers out of the band
+# buffers out of the band.
+#
+# The builder makes a register tree of the ungated flip-flops and a gate tree
+# to the clock gates. Only the clock nets are listed, so it builds no tree
+# below a gate: the gates stage gave each gate a compact group of registers
+# that it drives itself. Built below the gates as well (run 13's tree), every
+# gate's net got three BUFx12 buffers of its own and the deepest gated branch
+# set the latency that the builder padded every other branch to. The builder
+# hangs the gates four to a leaf buffer, by default within 176 um; within
+# 40 um the latest gated register came 6 ps earlier on run 13's placement
+# with the gates planned (tree stage, SS: 312.7 against 319.0 ps).
 estimate_parasitics -placement
 set lifted [lift_blockages]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -apply_ndr none -clk_nets {clk ctl_clk} \
+    -macro_clustering_max_diameter 40
 restore_blockages $lifted
 set_propagated_clock [all_clocks]
 

@@ -81,10 +81,17 @@ for {set round 1} {$round <= 6 && [llength $early]} {incr round} {
 }
 
 # the control tree is a fraction of the core tree, so a chain of buffers
-# goes ahead of its root until the mean arrivals at the slow corner are
-# within half the plan's 30 ps
+# goes ahead of its root until the mean arrivals are within half the plan's
+# 30 ps, taken as the average of the two corners' gaps: the chain is LVT and
+# the core tree SLVT, so the gap is not the same at both corners. With the
+# gap taken at the slow corner alone, the tree of run 13's placement with the
+# gates planned ended 12.2 ps apart at SS and 30.2 ps at FF (tree stage)
 proc arrival_gap {} {
-    expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ctl_clk slow]}
+    set sum 0.0
+    foreach corner $::env(EBP_CORNERS) {
+        set sum [expr {$sum + [mean_clock_arrival clk $corner] - [mean_clock_arrival ctl_clk $corner]}]
+    }
+    expr {$sum / [llength $::env(EBP_CORNERS)]}
 }
 proc report_arrivals {} {
     foreach clock {clk ctl_clk} {

@@ -4,13 +4,7 @@
 # at FF once its nets were routed again, so the rounds go on, each with 6 ps
 # of margin, until the worst hold endpoint has 1 ps or round 4 has been
 # routed. A round with nothing to do writes no database.
-source [file dirname [info script]]/open.tcl
-set ::clock_tree_built 1
-read_constraints
-foreach corner $::env(EBP_CORNERS) {
-    read_spef -corner $corner $::env(EBP_SPEF)
-}
-report_corners
+source [file dirname [info script]]/eco_open.tcl
 set_case_analysis 0 [get_ports scan_en]
 source [file dirname [info script]]/eco_hold.tcl
 

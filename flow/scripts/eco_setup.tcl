@@ -1,10 +1,4 @@
-source [file dirname [info script]]/open.tcl
-set ::clock_tree_built 1
-read_constraints
-foreach corner $::env(EBP_CORNERS) {
-    read_spef -corner $corner $::env(EBP_SPEF)
-}
-report_corners
+source [file dirname [info script]]/eco_open.tcl
 
 # the hold rounds route again and buffer, so setup at SS can fall under zero
 # after the repair's own estimate had it met (-5.1 ps at the first round's
