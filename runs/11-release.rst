@@ -137,7 +137,7 @@ database. ``flow/scripts/eco.sh`` now runs each extraction in a session
 that writes only the SPEF (``eco_extract.tcl``), and each round
 (``eco_round.tcl``) or the SLVT swap and fill (``eco_setup.tcl``) in a
 session that reads the last routed database with that SPEF. A trial of the
-committed scripts on run 10's routed database (``/var/cache`` clone of
+committed scripts on run 10's routed database (a scratch clone of
 48921e8, 6 threads) ran three rounds: 31 endpoints under 6 ps (worst
 -6.8 ps at FF) took 40 buffers, then 3 (worst -5.7 ps) took 4, then the
 worst endpoint had 4.5 ps and the loop ended; two SLVT swaps took setup

@@ -2,10 +2,9 @@ Run 12: clean rebuild and release 1.0.1
 =======================================
 
 Run 12 is ``make signoff EBP_RECORD=--record`` on a clean clone of commit
-29f85c9 (``/work/clean12``, ``build/`` linked to an empty folder under
-``/var/cache``) at 8 threads, started at 2026-12-25 18:35 UTC. No commit
+29f85c9 (a clone of its own, with an empty ``build/``) at 8 threads, started at 2026-12-25 18:35 UTC. No commit
 was pulled into the clone while it ran. A second clean clone of the same
-commit (``/work/clean12b``, run 12b) ran ``make signoff`` beside it at the
+commit (run 12b) ran ``make signoff`` beside it at the
 same thread count, at the lowest scheduling priority (``nice -n 19``), to
 show whether two runs of one commit agree. They did: every stage's
 fingerprint, the final database's hash included, is the same in both
@@ -124,8 +123,8 @@ could not be read. Three causes of parting were found on run 11's own
 databases, which are on this machine.
 
 1. **The checkout's path in net names.** Yosys names some nets after the
-   source file's absolute path (``compress$func$/work/clean11/rtl/
-   ebp_address.v:40$15029.$result``, 806 lines of run 11's netlist). Run
+   source file's absolute path (``compress$func$CHECKOUT/rtl/
+   ebp_address.v:40$15029.$result``, where CHECKOUT stood for the clone's path, 806 lines of run 11's netlist). Run
    10's and run 11's netlists differ only there. The stages read names:
    run 11's detailed placement stage, run on run 11's scan-stitched
    database and on the same database built from a netlist without the
@@ -145,8 +144,8 @@ databases, which are on this machine.
 3. **OpenROAD's detailed placement at a fixed thread count.** Run on run
    11's own scan-stitched database with run 11's settings (both corners,
    8 threads), the detailed placement stage gave one placement four times
-   (with and without the GUI session, from ``/work/main`` and from a clone
-   of d8dfce9 at run 11's path ``/work/clean11``; name-free placement hash
+   (with and without the GUI session, from the working checkout and from a
+   clone of d8dfce9 at run 11's checkout path; name-free placement hash
    ``3489af0a051b3191``). Run 11's own database differs from it in two
    flip-flops' orientation only (``accumulate.lane[17].unit.staged[3]``
    and ``tracker.entry_address[30][17]``, MY in run 11, R0 in the four
@@ -357,7 +356,7 @@ Run 12 against run 11:
 Run 13
 ------
 
-Run 13 is ``make signoff`` on a clean clone of e7e5b35 (``/work/clean13``,
+Run 13 is ``make signoff`` on a clean clone of e7e5b35 (a clone of its own,
 empty ``build/``, 8 threads), started at 20:34 UTC with nothing pulled in,
 beside the sign-off and release runs above and a CI run. e7e5b35's
 committed views are run 12's, with the Liberty timing groups ordered.

@@ -30,8 +30,8 @@ proc pin_xy {pin} {
     return [list $x $y]
 }
 
-# sorted by coordinate, then by name, so that a split repeats exactly
-proc halve {pins} {
+# width and height of the registers' bounding box
+proc extent {pins} {
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -39,8 +39,14 @@ proc halve {pins} {
         lappend xs $x
         lappend ys $y
     }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# sorted by coordinate, then by name, so that a split repeats exactly
+proc halve {pins} {
+    lassign [extent $pins] width height
+    set axis [expr {$width >= $height ? 0 : 1}]
     set keyed [lmap pin $pins {
         list [lindex [pin_xy $pin] $axis] [[$pin getInst] getName] $pin
     }]
@@ -51,15 +57,7 @@ proc halve {pins} {
 }
 
 proc span {pins} {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [pin_xy $pin] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+    tcl::mathop::+ {*}[extent $pins]
 }
 
 proc split_group {pins} {
@@ -82,8 +80,8 @@ proc centroid {pins} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
-# the gate's size follows its load, so that every gate delays the edge about
-# equally: one step of drive for each four registers (ICGx1 to ICGx5; a scan
+# the gate's size follows its load, so that the gates' delays stay close:
+# one step of drive for each four registers (ICGx1 to ICGx5; a scan
 # flip-flop's clock pin is about 0.6 fF, and a group's wire up to
 # EBP_GATE_SPAN um at about 0.2 fF/um). On run 13's placement, with every
 # gate an ICGx2, a gate's registers saw the edge later the more of them it
