@@ -23,7 +23,13 @@ eco_clock_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 source [file dirname [info script]]/eco_slew.tcl
+
+# pins within 10% of the limit are patched too: in run 14 this round's own
+# buffers and routing took the scan enable pins of the AXI4 input register's
+# gates from under the 320 ps limit to 330 ps at FF
+set_max_transition 288 [current_design]
 eco_slew_patch
+set_max_transition 320 [current_design]
 report_check_types -max_slew -max_capacitance -violators
 # with 5 ps of margin run 05 still missed setup by 3.8 ps and hold by 4.1 ps
 # once the touched nets were routed again, hence 15 and 10
@@ -31,7 +37,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# hold buffers may not cost setup here: in run 14 an HB4 on m_axi_rvalid,
+# ahead of the enables of the AXI4 input register's gates, made their
+# clock-gating check miss by 42.4 ps at SS in sign-off
+repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # on extracted parasitics the resizer leaves a few hold endpoints unrepaired
