@@ -23,13 +23,7 @@ eco_clock_repair
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 source [file dirname [info script]]/eco_slew.tcl
-
-# pins within 10% of the limit are patched too: in run 14 this round's own
-# buffers and routing took the scan enable pins of the AXI4 input register's
-# gates from under the 320 ps limit to 330 ps at FF
-set_max_transition 288 [current_design]
 eco_slew_patch
-set_max_transition 320 [current_design]
 report_check_types -max_slew -max_capacitance -violators
 # with 5 ps of margin run 05 still missed setup by 3.8 ps and hold by 4.1 ps
 # once the touched nets were routed again, hence 15 and 10
@@ -45,13 +39,15 @@ repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # on extracted parasitics the resizer leaves a few hold endpoints unrepaired
-# (RSZ-0064), so each of those gets a buffer of its own ahead of the pin
+# (RSZ-0064), so each of those gets a buffer of its own ahead of the pin,
+# where setup at SS has room for it (eco_setup_room)
 set patch 0
 foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 \
             -endpoint_path_count 1 -scenes $corner] {
         set pin [$path pin]
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        if {![eco_setup_room $pin [expr {[$path slack] * 1e12}]]} continue
         set net [get_nets -of_objects $pin]
         set inst [sta::sta_to_db_inst $cell]
         lassign [$inst getLocation] x y

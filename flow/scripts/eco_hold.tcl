@@ -44,6 +44,18 @@ proc eco_hold_endpoints {margin} {
     return $found
 }
 
+# a hold buffer ahead of a pin costs setup at SS; a pin with under 40 ps of
+# setup there gets none (1 if it has room)
+proc eco_setup_room {pin slack} {
+    set setup [find_timing_paths -path_delay max -to $pin -scenes slow]
+    if {$setup ne "" && [$setup slack] * 1e12 < 40.0} {
+        puts [format "eco: %s at %.1f ps hold has only %.1f ps of setup at slow and gets no buffer" \
+            [get_full_name $pin] $slack [expr {[$setup slack] * 1e12}]]
+        return 0
+    }
+    return 1
+}
+
 # returns the number of buffers inserted; each buffer at FF gives about
 # 8 ps, so an endpoint gets one for every 8 ps that it lacks
 proc eco_hold_patch {endpoints margin} {
@@ -54,12 +66,7 @@ proc eco_hold_patch {endpoints margin} {
             puts "eco: hold endpoint $name is a port and gets no buffer"
             continue
         }
-        set setup [find_timing_paths -path_delay max -to $pin -scenes slow]
-        if {$setup ne "" && [$setup slack] * 1e12 < 40.0} {
-            puts [format "eco: %s at %.1f ps hold has only %.1f ps of setup at slow and gets no buffer" \
-                $name $slack [expr {[$setup slack] * 1e12}]]
-            continue
-        }
+        if {![eco_setup_room $pin $slack]} continue
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
         lassign [$inst getLocation] x y
         set needed [expr {max(1, int(ceil(($margin - $slack) / 8.0)))}]

@@ -22,3 +22,8 @@ ebp_fingerprint eco_final $final.odb
 write_def $final.def
 write_verilog $final.v
 write_sdc -no_timestamp $final.sdc
+
+# the slew that sign-off will read, for the log: a pin still over the limit
+# here had its last chance in the rounds
+source [file dirname [info script]]/eco_slew.tcl
+puts "eco: [dict size [eco_slew_nets]] nets with pins over the slew limit in the final layout"

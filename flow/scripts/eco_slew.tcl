@@ -14,14 +14,31 @@ proc eco_slew_violators {} {
     return [lsort -unique $pins]
 }
 
-proc eco_slew_patch {} {
+# tie cells' nets carry a constant, whose slew means nothing
+proc eco_slew_constant {net} {
+    foreach pin [[sta::sta_to_db_net $net] getITerms] {
+        if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the pins over the limit, by net, leaving out constants
+proc eco_slew_nets {} {
     set nets {}
     foreach name [eco_slew_violators] {
         set pin [get_pins -quiet $name]
         if {$pin eq "" || [get_property $pin direction] ne "input"} continue
         set net [get_nets -of_objects $pin]
+        if {[eco_slew_constant $net]} continue
         dict lappend nets [get_full_name $net] $pin
     }
+    return $nets
+}
+
+proc eco_slew_patch {} {
+    set nets [eco_slew_nets]
     set patch 0
     dict for {name pins} $nets {
         set x 0.0
