@@ -39,12 +39,21 @@ if {![llength $memory_pins]} {
 # hangs the gates four to a leaf buffer, by default within 176 um; within
 # 40 um the latest gated register came 6 ps earlier on run 13's placement
 # with the gates planned (tree stage, SS: 312.7 against 319.0 ps).
+#
+# The builder's dummy loads, which it hangs on leaf buffers to even out their
+# load, were 833 cells and 2.73 mW of the clock tree's 15.97 mW at TT on run
+# 14's final layout. Left out on the same placement the tree stage read
+# 256.8 to 312.1 ps (mean 277.1) against 259.8 to 312.7 ps (mean 278.4)
+# with them, 2,794 hold buffers against 2,856, and the global route 0
+# overflows, setup -72.8 against -42.6 ps at SS on the one path from
+# lookup.result_match to tracker.slot_readers, whose clock edges were the
+# same within 3 ps in both.
 estimate_parasitics -placement
 set lifted [lift_blockages]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable -apply_ndr none -clk_nets {clk ctl_clk} \
-    -macro_clustering_max_diameter 40
+    -macro_clustering_max_diameter 40 -dont_use_dummy_load
 restore_blockages $lifted
 set_propagated_clock [all_clocks]
 
