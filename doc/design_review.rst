@@ -504,3 +504,135 @@ items E1 to E13.
        that each figure came from.
      - reading
      - open
+
+Clock tree review (release 1.1)
+-------------------------------
+
+Release 1.1 plans the gated part of the clock tree before the tree is built
+(the gates stage). The changed parts of the specification (Clock tree, Clock
+gating, and the integration notes' Scan and timing-model paragraphs) were
+given, with the requirements alone, to one reader who had no part in them,
+who reported items F1 to F10 with their failing cases. Run 14, the first
+clean ``make signoff`` with the gates stage, failed sign-off on two items
+that the repair caused (F11 and F12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The clones multiply the loads of the stall's four AND gates (a lane
+       gate's enable now reaches up to three gates), and the Stall path
+       section still counted 256 enables.
+     - serious
+     - The stall stays a single-cycle path, measured on the routed layout at
+       SS and FF; the section says that the enables are the gates' and
+       their clones'.
+     - ``make check-stall`` with sign-off's parasitics
+     - run 17: setup +124.0 ps at SS and +463.4 ps at FF, hold +39.8 and +13.9 ps, over 1,707 endpoints with 733 gate enables; passed
+   * - F2
+     - Matching ``ctl_clk`` on the average of the two corners' gaps could
+       leave one corner past the 30 ps limit unnoticed.
+     - serious
+     - Each corner's gap stays within 30 ps, which ``make check-clocks``
+       checks at SS and FF; the average only sets where the chain stops.
+     - ``make check-clocks``
+     - run 17: +12.8 ps at SS, -15.4 ps at FF; passed
+   * - F3
+     - With no tree below a gate the gated registers are the latest of
+       ``clk``, and late flip-flops are not bounded by the lift, so a port
+       register behind a late gate can pass the 5% port-skew limit.
+     - serious
+     - Port skew is judged by sign-off on the extracted layout at every
+       corner, before and after the repair; the margin is reported with the
+       run.
+     - sign-off ``clocks``
+     - run 17: 43.0, 37.1 and 34.2 ps at SS, TT and FF against 47.15 ps, passed; the margin at SS (4.1 ps) is listed in the README
+   * - F4
+     - A register's bits can fall into groups of different clones, so one
+       RTL register is clocked by several gates.
+     - minor
+     - Every clone has the gate's clock, enable and test enable, so all
+       bits of a register open in the same cycles; the Clock gating section
+       says so and sign-off's equivalence proves it on the layout's netlist.
+     - sign-off ``equiv`` and ``gatesim``
+     - run 17: sign-off ``equiv`` (6 of 6) and ``gatesim`` (18 of 18) passed with the 557 clones
+   * - F5
+     - A gate now drives its registers itself, and no clock slew was given
+       for a gate output.
+     - minor
+     - Gates are sized by load (``ICGx1`` up to 4 registers, ``ICGx2`` up
+       to 8); the sign-off limit on clock pin slew covers the gates'
+       outputs.
+     - sign-off ``clocks``
+     - run 17: 37.9 ps at TT against 60 ps, passed
+   * - F6
+     - The flow changes the netlist after synthesis, which the plan did not
+       tie to an equivalence check.
+     - serious
+     - The Clock gating section names sign-off's equivalence as the check
+       of the clones.
+     - sign-off ``equiv``
+     - run 17: sign-off ``equiv`` (6 of 6) and ``gatesim`` (18 of 18) passed with the 557 clones
+   * - F7
+     - The integration notes gave no shift-mode timing models and no scan
+       port budgets for a chip's scan timing.
+     - minor
+     - The integration notes say that no shift-mode Liberty is written,
+       what a chip's scan timing should use instead, and the shift-mode
+       port delay (2,500 ps in the 10 ns period).
+     - reading
+     - done
+   * - F8
+     - The text beside the candidate table quoted differences (setup,
+       latest register, lift buffers) that did not all follow from the
+       table's rows.
+     - minor
+     - The text gives only differences between rows of the table, each with
+       its stage and placement.
+     - reading
+     - done
+   * - F9
+     - A comment of the flow and the plan disagreed on how the gates are
+       sized and when the lift runs.
+     - minor
+     - The gates stage's comment and the plan give the same sizing rule
+       (``ICGx1`` up to 4 registers, ``ICGx2`` for 5 to 8) and the lift after
+       the tree.
+     - reading
+     - done
+   * - F10
+     - Limits quoted in the Clock tree section and the integration notes'
+       port-margin sentence were out of date (the lowest margins named, 37.2
+       and 4.0 ps, were not the table's).
+     - minor
+     - Limits are named as the specification's, and the lowest margins are
+       read from the table of the run that it names.
+     - reading
+     - done
+   * - F11
+     - Run 14: the repair's first hold round put an ``HB4`` on
+       ``m_axi_rvalid``, ahead of the enables of the AXI4 input register's
+       81 gates, and their clock-gating check missed by 42.4 ps at SS
+       (27 endpoints).
+     - serious
+     - Hold buffers of the first round may not cost setup, and a
+       single-pin hold buffer needs 40 ps of setup room at SS.
+     - sign-off ``slack``
+     - run 15: this miss gone, one input path at -3.6 ps left by the reference pin's offset (run 15's record), fixed in the final swap; run 17: setup +25.3 ps at SS, hold +8.3 ps at FF, passed
+   * - F12
+     - Run 14: the first round's buffers and routing took the scan enable
+       pins of 9 of those gates from 284.5 to 330.4 ps at FF, over the
+       320 ps limit.
+     - serious
+     - The repair's rounds run while a pin is over the slew limit on the
+       flow's extraction, which read the same 330.4 ps, and put those pins
+       behind a buffer before routing again.
+     - sign-off ``electrical``
+     - runs 15, 17 and 18: no pin over the limit after the first round, so the new round was not exercised; run 17: worst pin 288.6 ps at FF, passed

@@ -85,7 +85,8 @@ for setup and 28 ps for hold), because the two domains exchange
 single-cycle paths inside the macro. Both clocks are timed as driven by
 ``BUFx4_ASAP7_75t_R``. The chip's clock tree must balance the copies'
 clock pins to its own registers with the mean insertion delay of each
-clock inside the macro, measured by sign-off on run 12's final layout:
+clock inside the macro, measured by sign-off on run 17's final layout
+(release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +96,13 @@ clock inside the macro, measured by sign-off on run 12's final layout:
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 340.6
-     - 267.0
-     - 226.9
+     - 272.0
+     - 215.4
+     - 184.9
    * - ``ctl_clk``
-     - 334.6
-     - 249.2
-     - 198.6
+     - 284.8
+     - 212.3
+     - 169.5
 
 The Liberty models carry these delays in their arcs.
 
@@ -166,7 +167,7 @@ must leave each port at least the time below and drive and load it no harder.
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
 
-The slack of each port group on run 12's final layout, flat with the
+The slack of each port group on run 17's final layout (release 1.1), flat with the
 views' parasitics (the flat side of ``make check-model``, whose SPEF equals
 sign-off's), in ps:
 
@@ -179,87 +180,91 @@ sign-off's), in ps:
      - Hold at SS
      - Hold at FF
    * - ``s_off_`` inputs
-     - 263.6
-     - 389.7
-     - 41.8
-     - 8.2
+     - 194.6
+     - 357.8
+     - 50.9
+     - 10.7
    * - ``s_off_`` outputs
-     - 335.5
-     - 423.5
-     - 166.8
-     - 87.5
+     - 316.1
+     - 412.7
+     - 178.6
+     - 96.8
    * - ``s_idx_`` inputs
-     - 163.7
-     - 339.0
-     - 55.1
-     - 19.8
+     - 186.6
+     - 352.9
+     - 55.8
+     - 17.5
    * - ``s_idx_`` outputs
-     - 393.7
-     - 459.3
-     - 115.3
-     - 56.6
+     - 382.9
+     - 452.4
+     - 120.2
+     - 62.5
    * - ``pt_in_`` inputs
-     - 266.6
-     - 370.4
-     - 36.7
-     - 11.8
+     - 286.8
+     - 382.7
+     - 39.4
+     - 10.6
    * - ``pt_out_`` outputs
-     - 186.9
-     - 336.0
-     - 105.4
-     - 49.5
+     - 172.6
+     - 328.7
+     - 109.7
+     - 55.0
    * - ``m_out_`` inputs
-     - 259.4
-     - 387.5
-     - 53.1
-     - 18.4
+     - 268.8
+     - 392.4
+     - 64.0
+     - 22.8
    * - ``m_out_`` outputs
-     - 44.9
-     - 219.8
-     - 122.4
-     - 57.3
+     - 36.7
+     - 210.6
+     - 121.3
+     - 60.9
    * - ``m_axi_`` inputs
-     - 91.7
-     - 193.5
-     - 34.0
-     - 7.3
+     - 41.6
+     - 166.4
+     - 42.1
+     - 9.8
    * - ``m_axi_`` outputs
-     - 226.4
-     - 322.9
-     - 106.7
-     - 51.5
+     - 238.6
+     - 333.8
+     - 107.5
+     - 54.5
    * - ``s_ctl_`` inputs
-     - 495.1
-     - 693.2
-     - 49.0
-     - 18.0
+     - 581.2
+     - 735.8
+     - 35.9
+     - 10.3
    * - ``s_ctl_`` outputs
-     - 747.1
+     - 748.7
      - 830.2
-     - 108.8
-     - 51.9
+     - 105.9
+     - 51.4
    * - ``resets`` inputs
-     - 56.4
-     - 221.5
-     - 60.5
-     - 24.4
+     - 74.3
+     - 233.0
+     - 65.8
+     - 25.6
    * - ``scan`` inputs
-     - 186.3
-     - 286.4
-     - 26.9
-     - 16.9
+     - 175.4
+     - 257.0
+     - 32.1
+     - 15.7
    * - ``scan`` outputs
-     - 101.4
-     - 236.9
-     - 159.6
-     - 78.5
+     - 95.9
+     - 220.8
+     - 133.1
+     - 65.2
 
 Every group meets its budget at both corners. The lowest margins are the
-``m_out_`` outputs' setup at SS (37.2 ps) and the AXI4 inputs' hold at FF
-(4.0 ps).
+AXI4 inputs' hold at FF (9.8 ps) and the ``s_ctl_`` inputs' hold at FF
+(10.3 ps); the lowest setup margin is the ``m_out_`` outputs' at SS
+(36.7 ps).
 
 Sign-off limits the skew of the macro's port registers against the mean
-clock arrival to 5% of the period (47.15 ps for ``clk``). On run 12 it is 27.0 ps at SS, 20.4 ps at TT and 18.3 ps at FF.
+clock arrival to 5% of the period (47.15 ps for ``clk``). On run 17 it is
+43.0 ps at SS, 37.1 ps at TT and 34.2 ps at FF (run 12: 27.0, 20.4 and
+18.3 ps); the furthest port registers are the AXI4 input register's
+(``tracker.response_data``), behind its gates.
 
 Hand-off views
 --------------
@@ -307,6 +312,15 @@ into ``build/ebp/views``. The small text views are committed under
        interaction block; ``pt_in_data[i]`` and ``pt_out_data[i]`` share
        height and layer
 
+No shift-mode Liberty is written. The two Liberty views time the functional
+mode only, so a top that reads them sees no arcs of ``scan_in``,
+``scan_out`` or ``scan_en`` in shift. A chip's scan timing should use the
+netlist with the SPEF of each corner, flat, under ``views/ebp_shift.sdc``,
+or hold its scan paths to that view's port budgets. In shift every port,
+``scan_en`` included, has 2,500 ps of external delay in the 10 ns period,
+which the view gives at the clock pins. The macro's own shift mode is
+signed off flat (sign-off's ``shift`` mode).
+
 ``make check-pins`` checks the pin order files against the LEF, and
 ``make check-model`` times every port group at SS and FF from the Liberty
 models in a small top and flat from the netlist with its SPEF, and fails
@@ -319,7 +333,11 @@ The macro has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. ``scan_en`` at 1 selects shift, which runs both clocks at
 10 ns. ``scan_en`` must be held at 0 in functional operation, since it is
 not timed at speed. It also enables every clock gate of the macro, so every
-flip-flop shifts.
+flip-flop shifts. The layout has more clock gates than the RTL: the flow
+splits the registers of a gate that are not compact into groups of up to
+eight and gives every further group a copy of the gate with the same enable
+and test enable, so a netlist reader finds cells named after the RTL's gate
+with ``_split`` and a number.
 
 No chain mixes the two clocks. Chains 0 to 14 hold the ``clk`` flip-flops
 (720 or 721 each in run 01) and are timed on ``clk``. Chain 15 holds the ``ctl_clk`` flip-flops (89 in
@@ -357,8 +375,9 @@ Liberty power plus the specification's figure (3.0 mW for each 256x128 and
 64x256 macro, 1.0 mW for the 256x32 and 128x64), which makes the memory
 figures pessimistic.
 
-Measured on run 12's final layout at TT with the activity of the sustained
-run (``flow/scripts/power_groups.py`` on sign-off's instance table):
+Measured on run 17's final layout at TT with the activity of the sustained
+run (``flow/scripts/power_groups.py`` on sign-off's instance table; run 12
+in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -366,24 +385,24 @@ run (``flow/scripts/power_groups.py`` on sign-off's instance table):
    * - Group
      - mW
    * - clock tree and gates
-     - 17.1
+     - 12.85 (17.1)
    * - flip-flops
-     - 13.5
+     - 13.47 (13.5)
    * - hold buffers
-     - 0.4
+     - 0.30 (0.4)
    * - other repair buffers
-     - 4.5
+     - 4.53 (4.5)
    * - other logic
-     - 6.2
+     - 6.16 (6.2)
    * - memories (Liberty)
-     - 27.2
+     - 27.17 (27.2)
 
-Sign-off's total is 88.8 mW, with the specification's 20 mW for the
-memories on top of their Liberty power. The macro's own drop on run 12's
-layout is 1.47% on ``VDD`` (10.3 mV, at the queue register file) and 1.85%
-on ``VSS`` (12.9 mV) at 0.70 V, so the chip's grid, package and bumps may
-drop 1.53% of the supply on ``VDD`` and 1.15% on ``VSS``, the 3% less the
-macro's own figure on each rail. Run 10's
+Sign-off's total is 84.5 mW (run 12: 88.8 mW), with the specification's
+20 mW for the memories on top of their Liberty power. The macro's own drop
+on run 17's layout is 1.46% on ``VDD`` (10.2 mV, at the queue register
+file) and 1.51% on ``VSS`` (10.6 mV) at 0.70 V, so the chip's grid,
+package and bumps may drop 1.54% of the supply on ``VDD`` and 1.49% on
+``VSS``, the 3% less the macro's own figure on each rail. Run 10's
 5.82% on ``VDD`` came from one row in the 4.4 um gap between the queue
 register file and the tag macro, which the grid reached only through a
 32 nm piece of M6; that gap now has no row. The drop was
@@ -393,14 +412,14 @@ see the pads at other heights over the same uniform mesh.
 Known limits and open items
 ---------------------------
 
-- ``clk``'s skew inside the macro is 77.8 ps at SS (run 12). On run 11's
-  layout (77.3 ps), whose cause was read there and not again on run 12's,
-  lane 9's row registers lie in two groups 48 um apart, and their gated
-  tree is rooted 43 um from the gate. Port registers stay
-  within 27.0 ps of the mean, which the port budgets count from.
+- ``clk``'s skew inside the macro is 68.8 ps at SS and 54.8 ps at FF
+  (run 17, ``make check-clocks``): the gated registers see the edge last,
+  through the gate tree and their gates. Port registers stay within
+  43.0 ps of the mean, which the port budgets count from, 4.1 ps inside
+  the 47.15 ps limit.
 - The SRAM macros have typical timing views only, so every figure that
   involves them is an estimate, and their layouts are empty cells in the
   GDS.
-- The timing models agree with flat timing within 2.56 ps (run 12); their
+- The timing models agree with flat timing within 2.57 ps (run 17); their
   arcs are written under the SDC's port drivers, whose delay into each pin
   is taken back out, so a top adds its own driver once.

@@ -590,7 +590,9 @@ Stall path
 The stall register drives four AND gates in ``ebp_consume``, one for each
 lane enable (staged row, row, accumulator and holding), and each gate reaches
 the matching clock gate enable in all 64 lanes, 256 enables spread over both
-lane channels. It also reaches about 100 pipeline flip-flops of the consume
+lane channels. In the layout the clones of the lane gates (section Clock
+tree) add their enables to these nets: 733 lane gates (256 of the RTL and
+477 clones) on the placement of runs 14 to 16. It also reaches about 100 pipeline flip-flops of the consume
 stage. The load is about 150 fF of pins and about 300 fF of wire
 (estimate), which a buffer tree of two to three levels behind each AND gate
 drives.
@@ -764,9 +766,29 @@ Clock tree
 ``clk`` enters at the middle of the north edge. A ``BUFx16f`` SLVT buffer
 4 um inside the pin drives the trunk, because the port's own driver
 (``BUFx4`` RVT in the SDC) loses about 50 ps on the wire to the tree's roots
-near the die's centre. Below it the tree builder makes two trees, both of
-SLVT buffers (``BUFx12`` inner, ``BUFx8`` and ``BUFx4`` leaves, sink
-clustering on), which are about a fifth faster than LVT at SS:
+near the die's centre.
+
+The gated part of the tree is planned before it is built (the flow's gates
+stage, ``flow/scripts/gates.tcl``, after placement). Each of the 257 clock
+gates of the RTL keeps its registers only if they are compact: the stage
+halves a gate's registers across the longer side of their bounding box, at
+the median, until every group has at most 8 registers and spans at most
+16 um (width plus height). The first group keeps the gate and every other
+group gets a clone of it, with the same clock, enable and test enable, so
+each clone opens in the same cycles as the gate. Each gate then
+stands at its group's centroid and is sized by its load: ``ICGx1`` LVT for
+up to 4 registers and ``ICGx2`` LVT for 5 to 8. Gates and registers are
+found by query (a clock gate is an instance of an ICG cell, its registers
+the flip-flops on its output), and the stage stops with an error if a gate
+drives anything else. On run 13's placement this made 814 gates of the
+257 (557 clones), which stood at most 2.3 um from their registers' centroid
+after legalization. Before it, 19 of the 257 stood more than 15 um away
+(the AXI4 input register's gate, with 518 registers over about 120 um, and
+lane 9's row gate, whose eight registers lay in two groups 48 um apart).
+
+Below the trunk the tree builder makes two trees of SLVT buffers (``BUFx12``
+inner, ``BUFx8`` and ``BUFx4`` leaves), which are about a fifth faster than
+LVT at SS:
 
 .. list-table::
    :header-rows: 1
@@ -776,44 +798,107 @@ clustering on), which are about a fifth faster than LVT at SS:
      - Structure
    * - register tree
      - 6,196 ungated flip-flops
-     - H-tree of seven levels over the core, leaves of up to 24 flip-flops
+     - H-tree over the core, sink clustering on (leaves of about 10
+       flip-flops within 50 um)
    * - gate tree
-     - 257 clock gates
-     - H-tree to the gates, then each gate's own tree (one level for a lane's
-       8 or 24 registers, three for the 518 registers of the AXI4 input
-       register along the south edge)
+     - the clock gates
+     - H-tree to leaf buffers that each drive up to four gates within 40 um
 
-The builder balances the two trees with delay buffers, about three at the
-register tree's root and up to three on a lane gate's branch, because the gate tree's latency includes
-the gates and the trees below them. The AXI4 input register's deep branch
-sets that latency. Each gate stands where placement puts it, which is not
-always beside its registers: on run 11's placement 19 of the 257 gates
-stood more than 15 um from the centroid of their registers (the AXI4 input
-register's gate, with 518, 120 um), and lane 9's eight row registers lay in
-two groups 48 um apart, one in each lane channel. The builder rooted that
-gate's tree 43 um from the gate, which made those registers the latest of
-``clk`` (skew 77.3 ps at SS on the final layout of run 11).
+Only the two clock nets are given to the builder, so it builds no tree below
+a gate: each gate drives its group of registers itself. The builder balances
+the gate tree against the register tree by the arrival at the gates' clock
+pins, and on run 13's placement it put one delay buffer ahead of the gate
+tree and none in the register tree. The builder's dummy loads, cells that it
+hangs on light leaf buffers to even out their load, are left out
+(``-dont_use_dummy_load``): on run 14's final layout they were 833 cells and
+2.73 mW of the clock's 15.97 mW at TT, and without them the tree stage on
+the same placement read the same insertion within 3 ps at SS (runs' record,
+runs 14 to 18).
 
-The builder pads a gate's branch to the gate tree's deepest branch only
-coarsely. On run 09's final layout the registers behind the lane gates saw
-the edge up to 88 ps before ``clk``'s mean at SS (skew 118.5 ps), and 15
-of them, on port paths, stood 49.4 ps from the mean. The specification's
-sign-off holds every register on a port path within 5% of the period
-(47.15 ps) of the mean arrival at every corner, because the port budgets
-count from that mean. After the tree, the repair stage
-therefore lifts every flip-flop that the placement estimate puts more than
-25 ps ahead of the mean at SS: the early flip-flops of a leaf net move onto
-an LVT delay buffer of their own on that net (``BUFx2`` for up to 8,
-``BUFx4`` up to 24, ``BUFx8`` beyond), placed at their centroid. Each round
-measures every flip-flop again, including those left on a lightened leaf,
-and the rounds end when none is early, after six rounds, or with an error
-when a round lifts nothing. On run 10's placement four rounds of 22, 16, 3
-and 1 buffers took the earliest flip-flop from 55.2 to 25.0 ps before the
-mean (295.1 to 326.0 ps of insertion against a mean of 351.0 ps).
-Late flip-flops are left as built, since a later edge cannot be made
-earlier without moving a leaf up a level, which run 08 showed to cost hold
-on the paths those registers launch. The lift comes before the control
-clock is matched, so ``ctl_clk`` is matched to the lifted mean.
+This replaced the builder's stock handling of the gates, which release 1.0.1
+used: there each gate kept all its registers where placement put them, the
+builder built a tree of three ``BUFx12`` below every gate, and the AXI4
+input register's gate, with a tree three levels deep, set the latency that
+every other branch was padded to. On run 12's final layout every ungated
+register had three of the builder's delay buffers on its path and every lane
+gate's registers three or four, and lane 9's row registers were the latest of
+``clk`` (skew 77.8 ps at SS). The choice was made at the tree stage on run
+13's placement, by the repair stage's own measure at SS after the lift
+(below), and then on the routed layouts of runs 14 to 18 with sign-off's
+parasitics (the runs' record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, run 13's placement
+     - Gates
+     - Insertion at SS (ps)
+     - Hold buffers
+     - Setup at SS (ps)
+   * - release 1.0.1's tree (run 13)
+     - 257
+     - 313.1 to 365.6, mean 338.1
+     - 3,120
+     - -68.1
+   * - gates split to 32 registers within 24 um, the builder's trees below
+       them
+     - 437
+     - 280.2 to 331.2, mean 305.0
+     - 2,903
+     - -143.4
+   * - the same split, no tree below a gate, every gate ``ICGx2``
+     - 437
+     - 257.7 to 325.5, mean 282.6
+     - 3,067
+     - -52.4
+   * - 8 registers within 16 um, gates kept ``ICGx1`` RVT, leaves within
+       40 um
+     - 814
+     - 255.8 to 314.2, mean 280.7
+     - 3,058
+     - -106.6
+   * - 8 registers within 16 um, gates sized, leaves within 40 um (chosen)
+     - 814
+     - 259.8 to 312.7, mean 278.4
+     - 2,856
+     - -61.3
+   * - as chosen, the builder's delay buffer ahead of the gate tree taken out
+     - 814
+     - 249.3 to 299.0, mean 274.3
+     - 3,080
+     - -196.8
+
+Below a gate, its registers see the edge within about 2 ps of each other.
+The spread of ``clk`` comes from the gate tree, which delivered the edge to
+the gates' clock pins between 258.6 and 299.9 ps, and from the gates' own
+delay, 17.5 to 41.2 ps with the sized LVT gates against 24 to 72 ps with
+``ICGx1`` RVT everywhere (chosen tree, tree stage, SS). The chosen row has
+the lowest latest arrival and the fewest hold buffers; the row with every
+gate an ``ICGx2`` had 8.9 ps more setup at this stage but its latest register
+13 ps later and 72 lift buffers. With the
+builder's delay buffer taken out, the latest gated register came 13 ps
+before the latest ungated one instead of 24 ps after it, but 567 registers
+were then more than 25 ps early, the lift below put 229 delay buffers on
+them, and the local skew that this left cost 135 ps of setup after the
+tree stage's repair. That variant was not kept.
+
+After the tree, the repair stage lifts every flip-flop that the placement
+estimate puts more than 25 ps ahead of the mean at SS, because the
+specification's sign-off holds every register on a port path within 5% of
+the period (47.15 ps) of the mean arrival at every corner, and the port
+budgets count from that mean: the early flip-flops of a leaf net (a
+register leaf or a gate's output) move onto an LVT delay buffer of their own
+on that net (``BUFx2`` for up to 8, ``BUFx4`` up to 24, ``BUFx8`` beyond),
+placed at their centroid. Each round measures every flip-flop again, and the
+rounds end when none is early, after six rounds, or with an error when a
+round lifts nothing. On run 10's placement, with the stock tree, four rounds
+of 22, 16, 3 and 1 buffers took the earliest flip-flop from 55.2 to 25.0 ps
+before the mean; on run 13's placement with the chosen tree one buffer
+lifted one flip-flop. Late flip-flops are left as built, since a later edge
+cannot be made earlier without moving a leaf up a level, which run 08
+showed to cost hold on the paths those registers launch. The lift comes
+before the control clock is matched, so ``ctl_clk`` is matched to the
+lifted mean.
 
 The memories' clock pins are taken off the net before the tree is built,
 since the builder would clock them on a macro tree of their own, well ahead
@@ -824,33 +909,22 @@ reached from the root through buffers are candidates, so a memory never
 takes a gated clock.
 
 ``ctl_clk`` has a tree of its own from its north-edge pin, and a chain of
-``BUFx4`` buffers ahead of its root brings its mean insertion delay within
-15 ps of ``clk``'s at SS, because the domains exchange single-cycle paths
-(target 30 ps). Clock pin slew stays within the sign-off limit of 60 ps at
+``BUFx4`` LVT buffers ahead of its root brings its mean insertion delay
+near ``clk``'s, because the domains exchange single-cycle paths. The chain
+stops when the average of the slow and fast corners' gaps is within 15 ps,
+and each corner's gap must stay within 30 ps, which ``make check-clocks``
+checks at SS and FF. The average is used because the chain is LVT and the
+core tree SLVT, so the two corners' gaps differ. Matched at SS alone, the
+chosen tree on run 13's placement ended 12.2 ps apart at SS and 30.2 ps at
+FF; matched on the average, -7.7 ps at SS and +17.2 ps at FF (tree stage,
+``ctl_clk`` later at SS). Clock pin slew stays within the sign-off limit of 60 ps at
 the typical corner, and the tree is built to meet it at SS.
 
-The structure was chosen on run 05's placement, by the flow's own estimate
-with the clock wires on M5:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Tree
-     - Mean insertion at SS (ps)
-     - Skew (ps)
-   * - stock, LVT buffers (run 05's tree)
-     - 418.6
-     - 52.0
-   * - SLVT buffers
-     - 364.6
-     - 45.2
-   * - SLVT and the pin buffer
-     - 343.6
-     - 56.3
-
-On run 05's extracted layout the stock tree read 402.4 ps of mean insertion
-and 80.8 ps of skew. The measured figures of the current tree are given with
-the run that made them in the runs' records.
+The SLVT buffers and the pin buffer were chosen on run 05's placement, by
+the flow's own estimate with the clock wires on M5 (stock LVT tree 418.6 ps
+of mean insertion at SS, SLVT 364.6 ps, SLVT and the pin buffer 343.6 ps).
+The measured figures of the current tree are given with the run that made
+them in the runs' records.
 
 Resets
 ~~~~~~
@@ -920,6 +994,11 @@ four gates, for its staged row, row, accumulator and holding registers, and
 the AXI4 input register has one, so there are 257 gates at 64 lanes (five
 per lane at 32 lanes). Every other enabled register uses a multiplexer on
 its input.
+In the layout the flow splits each gate's registers into compact groups and
+gives every further group a clone of the gate (section Clock tree), so the
+layout has more gates than the RTL, each a copy of an RTL gate with the same
+enable and test enable. Sign-off's equivalence check proves every gate of
+the layout, clones included, as an enable of its registers.
 
 Floorplan
 ---------
