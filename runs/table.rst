@@ -162,3 +162,58 @@ otherwise. A dash means the figure does not exist at that stage.
      - 70,123
      - 32,109
      - 12-rebuild.rst (Run 13)
+   * - 14
+     - 575ba0c, clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: gates planned before the tree; sign-off FAIL on slack and electrical, both from the repair
+     - -42.4 (sign-off, a clock-gating check)
+     - 27 endpoints
+     - passed (figure not kept)
+     - 0
+     - 0 (router); drc not read
+     - not kept
+     - 32,109
+     - 14-gates.rst
+   * - 15
+     - ac2ed36, clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: sign-off FAIL on one input path (and ``rebuilt``); the project's checks passed
+     - -3.6 (sign-off)
+     - -3.6
+     - +6.9 (sign-off)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 69,620
+     - 32,109
+     - 14-gates.rst
+   * - 16
+     - 78890f0, clean clone, nothing pulled in (RTL d1bea50)
+     - repair's first round, stopped by hand
+     - -73.9 (sign-off, before the repair)
+     - -123.9
+     - -5.4 (sign-off, before the repair)
+     - 0
+     - 0 (router)
+     - -
+     - 32,109
+     - 14-gates.rst
+   * - 17
+     - 8280a5c, clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: release 1.1; all but ``rebuilt`` passed, release run at ce4bcb0
+     - +25.3 (sign-off)
+     - 0
+     - +8.3 (sign-off; SS +25.9)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 68,638
+     - 32,109
+     - 14-gates.rst
+   * - 18
+     - b20c459 (ac2ed36 with 8280a5c's change; not on main), clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: run 17 with the dummy loads kept; all but ``rebuilt`` passed
+     - +7.7 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - -
+     - 32,109
+     - 14-gates.rst
