@@ -1,5 +1,124 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``ebp`` hands over the layout and views of run 17, a
+``make signoff EBP_RECORD=--record`` from a clean clone of commit 8280a5c
+with an empty ``build/`` at 8 threads, started at 2026-12-26 07:07 UTC,
+into which no commit was pulled while it ran (see
+``runs/14-gates.rst``). The release commit is ce4bcb0: since 8280a5c
+it adds run 17's seven text views and the record of its sign-off figures
+(``runs/signoff.csv``), neither an input of a stage that builds the layout,
+and documents.
+
+What changed from release 1.0.1: the gated part of the clock tree is
+planned before the tree is built. A new stage after placement
+(``flow/scripts/gates.tcl``) splits every clock gate's registers into
+groups of at most 8 within 16 um, gives each further group a clone of the
+gate with the same enable and test enable (257 gates of the RTL, 814 in the
+layout), stands each gate at its group's centroid and sizes it by its load
+(``ICGx1`` or ``ICGx2`` LVT). The tree builder then builds only the
+register tree and the tree to the gates, with no tree below a gate and no dummy loads.
+The repair's first hold round may no longer cost setup, its rounds also
+run while a pin is over the slew limit, and its final SLVT swap allows for
+the offset of the port delays' reference pin (run 15's record).
+
+Verdict
+~~~~~~~
+
+Sign-off of run 17's final layout in its own ``make signoff`` (with
+``--record``) passed 28 checks and failed only ``rebuilt``, which compared
+the views that 8280a5c held, release 1.0.1's; ``frozen``, ``antenna``,
+``levels``, ``faults`` and ``record`` had nothing to judge. Among them:
+
+- ``slack``: setup and hold at every corner in both modes, setup +25.3 ps
+  at SS, hold +8.3 ps at FF;
+- ``clocks``: port skew 43.0 ps at SS (37.1 at TT, 34.2 at FF) against
+  47.15 ps, clock slew 37.9 ps at TT;
+- ``routing`` (0 markers), ``drc`` (no deck marker), ``lvs`` (clean, no GDS
+  wire missing) and ``ir`` (1.46% on ``VDD``, 1.51% on ``VSS``);
+- ``equiv`` and ``gatesim`` with the 557 clock gate clones.
+
+The project's own checks (clock trees, stall path, SLVT share,
+utilization, timing models) passed on the same database and parasitics.
+
+Figures against release 1.0.1 (run 12) and the aims for 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 12
+     - Run 17
+     - Aim
+   * - ``clk`` mean insertion at SS
+     - 340.6 ps
+     - 272.0 ps
+     - at most 300 ps: met
+   * - ``clk`` skew at SS
+     - 77.8 ps
+     - 68.8 ps
+     - at most 50 ps: missed
+   * - ``clk`` skew at FF
+     - 34.8 ps
+     - 54.8 ps
+     - at most 40 ps: missed
+   * - clock tree and gates power at TT
+     - 17.1 mW
+     - 12.85 mW
+     - at most 14.0 mW: met
+   * - total power at TT
+     - 88.76 mW
+     - 84.48 mW
+     - no higher: met
+   * - hold buffers
+     - 3,631
+     - 3,121
+     - no more: met
+
+The two skew misses are listed in ``tb/pending`` with the trials made and
+their cause; run 17's record has the whole comparison.
+
+The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
+--release`` on run 17's layout at ce4bcb0 (10:10 to 10:44 UTC), ended in
+**SIGNOFF PASS** with 31 checks passed: the 28 above, ``rebuilt`` (7 of 7
+views equal to the committed ones), ``faults`` (each of the 10 planted
+faults of ``tests/faults`` failed the check or test that it targets, and
+each passed without it) and ``record`` (19 figures within 2% of
+``runs/signoff.csv``).
+
+The views are the same set as release 1.0.1's (below), built from run
+17's final layout; the text views are committed at ce4bcb0.
+
+Open items of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A clean ``make signoff`` of ce4bcb0, which would pass by itself as run 13
+  did for 1.0.1, has not been run.
+- ``clk``'s skew misses its aims (68.8 ps at SS against 50 ps, 54.8 ps at
+  FF against 40 ps); ``tb/pending`` lists both with their cause.
+- Port skew passes with 4.1 ps of margin at SS.
+- The repair's slew round has not been exercised, since no pin was over
+  the limit after the first round in runs 15, 17 and 18.
+
+Rebuilding release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1 stays buildable from its commit, 2e2da00 (the release
+commit; run 12's layout was built from 29f85c9). To rebuild it, clone the
+repository, check out e7e5b35, leave ``build/`` empty (or link it to an
+empty folder) and run ``make signoff``. e7e5b35 differs from 2e2da00 only
+in writing each Liberty pin's timing groups in a fixed order (and in the
+committed Liberty views put in that order, same entries); run 13 rebuilt it
+so, with every stage's fingerprint equal to run 12's and SIGNOFF PASS by
+itself. A clean run of 2e2da00 itself builds the same layout, but its
+``rebuilt`` check can fail on the Liberty order alone, as run 12b's did.
+Both releases use the same tools and platform on this machine.
+
 Release 1.0.1
-=============
+-------------
 
 Release 1.0.1 of ``ebp`` hands over the layout and views of run 12, a
 ``make signoff`` from a clean clone of commit 29f85c9 with an empty
@@ -18,7 +137,7 @@ in the repair's route. Run 12's record gives the three causes that were
 found and what now keeps the verdict.
 
 Verdict
--------
+~~~~~~~
 
 **SIGNOFF PASS.** Sign-off of run 12's final layout at bd21e8d
 (``signoff run signoff/ebp.toml -D layout=build/ebp/eco --record``, 20:07
@@ -53,7 +172,7 @@ the project's checks all passed. Every stage's fingerprint equals run
 The release run on its layout at e7e5b35 (from 22:26): **SIGNOFF PASS** at 22:44, 31 checks passed, with 10 of 10 planted faults caught and 19 of 19 recorded figures within 2%.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +212,7 @@ as empty cells of their names, since the kit's memory models have no
 layout.
 
 Open items
-----------
+~~~~~~~~~~
 
 No sign-off check is open. Two closure aims that no check judges stand in
 ``tb/pending`` with their figures, and the README gives their cause:

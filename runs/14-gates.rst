@@ -8,8 +8,8 @@ group a clone of the gate, and stands each gate at its group's centroid,
 sized by its load; the tree builder then builds only the register and gate
 trees, with no tree below a gate (Clock tree in the specification). Every
 run below is ``make signoff`` on a clean clone of one commit with an empty
-``build/`` at 8 threads, with nothing pulled in while it ran; runs 14 and
-15 ran one at a time, runs 17 and 18 side by side. Figures are sign-off's
+``build/`` at 8 threads, with nothing pulled in while it ran; run 15 ran
+beside run 16 and the dummy-load trial, runs 17 and 18 side by side. Figures are sign-off's
 unless a line names the flow's estimate.
 
 .. list-table::
@@ -224,10 +224,10 @@ from the SS mean, so the final swap worked to 12.8 ps and gave 1 cell its
 SLVT twin. Sign-off of the final layout (``make signoff``'s own run, with
 ``--record``): 28 checks passed, ``rebuilt`` failed on release 1.0.1's
 committed views as expected, and ``runs/signoff.csv`` was written. The
-project's checks were read from the same inputs (``make check-clocks``,
-``check-stall``, ``check-vt``, ``check-utilization`` and ``check-model``
-run on run 17's database and parasitics in a clone of its commit): all
-passed. Stall path: setup +124.0 ps at SS and +463.4 ps at FF, hold
+project's checks in run 17's ``make signoff`` then all passed on its final
+database with sign-off's parasitics (floorplan and scan targets, scan
+shift through 16 chains, four-state reset, SLVT share, stall path, clock
+trees, utilization, timing models, pin order). Stall path: setup +124.0 ps at SS and +463.4 ps at FF, hold
 +39.8 ps and +13.9 ps, 1,707 endpoints with 733 gate enables.
 
 Run 17's views and record were committed in ce4bcb0, where the release

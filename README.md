@@ -11,79 +11,93 @@ with eight SRAM macros, and the chip carries 16 copies.
 
 ![ebp by unit](doc/images/units.png)
 
-The picture is run 12's final layout with the flip-flops coloured by unit
+The picture is run 17's final layout (release 1.1) with the flip-flops coloured by unit
 and the other cells dimmed (lookup red and unpacker orange in the north-west and along the west edge, the miss tracker green in the channel east of cache macro 0 and across the south half, the accumulator lanes blue over the east half, the consume stage purple and the pass-through registers white in the band between the macro rows, the queue's registers yellow at the band's west end, and the register file pink at the north edge). The macros are grey with their pin
 edges in yellow: the tag and queue macros and cache macro 0 in the west, the
 other cache macros as a facing pair and a single one in the north half, and
 the two staging macros in the south half, with the pass-through band between
 the rows.
 
-**Status: signed off (SIGNOFF PASS).** Release 1.0.1 (see `doc/release.rst`)
-hands over the layout and views of run 12, a `make signoff` from a clean
-clone of commit 29f85c9 with an empty `build/` at 8 threads, into which no
-commit was pulled while it ran. A second clean run of that commit beside
-it (run 12b) gave the same fingerprint at every stage, final database
-included. Sign-off of run 12's final layout at bd21e8d, the commit that
-adds run 12's views, ended in SIGNOFF PASS with 29 checks passed: setup and
-hold at every corner in both modes, port skew, clock slew, routing, DRC,
-LVS, static IR drop, power, the rebuilt views and the goals; the project's
-own checks all pass on it, and the release run (`signoff run --release`
-at 2e2da00, which adds the record) passed too, with 31 checks and all 10 planted faults caught. Run 12's own
-sign-off run was killed by the kernel's out-of-memory killer while three
-sign-off runs shared the machine, and run 12b's failed only `rebuilt`,
-since the commit they ran held release 1.0's views (see run 12's record).
+**Status: release 1.1 signed off on its layout (SIGNOFF PASS in the release run); release 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
+hands over the layout and views of run 17, a `make signoff` from a clean
+clone of commit 8280a5c with an empty `build/` at 8 threads, into which no
+commit was pulled while it ran. It plans the gated part of the clock tree
+before the tree is built (Clock tree in `doc/plan.rst`): every clock gate's
+registers are split into groups of at most 8 within 16 um, each further
+group gets a clone of the gate with the same enable and test enable, each
+gate stands at its group's centroid and is sized by its load, and the tree
+builder builds no tree below a gate and no dummy loads. Run 17's own
+sign-off passed 28 checks and failed only `rebuilt`, since its commit held
+release 1.0.1's views; the project's checks pass on its layout. Its views
+and record were then committed (ce4bcb0), and the release run
+(`signoff run --release` at ce4bcb0 on run 17's layout) ended in SIGNOFF
+PASS with 31 checks passed, 10 of 10 planted faults caught and 19 of 19
+recorded figures within 2%. A
+clean `make signoff` of ce4bcb0 itself, which would pass by itself as run
+13 did for 1.0.1, has not been run.
 
-Run 13, a clean `make signoff` of e7e5b35 (run 12's views committed, the
-Liberty timing groups in a fixed order) with nothing pulled in, ended in
-SIGNOFF PASS by itself with 30 checks passed and all project checks
-passing; every stage's fingerprint equals run 12's, and its views equal
-the committed ones. Its release run (`signoff run --release` at e7e5b35) also ended in
-SIGNOFF PASS, 31 checks passed, 10 of 10 planted faults caught.
+Release 1.0.1 (run 12, commit 2e2da00) stays buildable: `doc/release.rst`
+says how (a clean `make signoff` of e7e5b35, as run 13 did, gives its
+layout with every stage's fingerprint equal to run 12's and SIGNOFF PASS
+by itself).
 
-Release 1.0 (run 11) was not a whole clean `make signoff`: later commits
-were pulled into its clone between stages, and a clean run of the commit
-after it did not reproduce it. Run 12 found why: the checkout's path in net
-names, settings that followed the make goal, and OpenROAD's detailed
-placement giving two flip-flops another orientation on the same input.
-
-Two closure aims that no check judges stay open: `clk`'s mean insertion
-(340.6 ps against 300 ps) and its skew (77.8 ps against 50 ps), both
-listed below and in `tb/pending`.
+Of release 1.1's clock aims, the mean insertion (272.0 ps against 300 ps
+at SS), the clock tree's power (12.85 mW against 14.0 mW) and the hold
+buffers (3,121 against 3,631) are met, and total power fell from 88.76 to
+84.48 mW. `clk`'s skew is missed at SS (68.8 ps against 50 ps) and at FF
+(54.8 ps against 40 ps, worse than release 1.0.1's 34.8 ps); both are in
+`tb/pending` and in the open list below.
 
 ## Targets
 
-Figures are from run 12 (commit 29f85c9, see `runs/12-rebuild.rst`):
-sign-off's figures from the sign-off run of run 12's final layout at
-bd21e8d, the project's checks from run 12's `make signoff`, unless the row
-names another run. Run 11's figure follows in brackets where it differs.
+Figures are from run 17 (commit 8280a5c, see `runs/14-gates.rst`):
+sign-off's figures from run 17's `make signoff`, the project's checks on
+run 17's final database with sign-off's parasitics, unless the row names
+another run. Run 12's figure (release 1.0.1) follows in brackets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 943 ps at SS with 5% OCV | no violation | SS +6.6 ps, TT +157.6 ps, FF +191.3 ps at register endpoints, outputs +49.5 ps at SS; shift mode +7.05 ns at SS (run 11: +5.6, +161.3, +206.4 ps; +7.08 ns) | run 12, sign-off |
-| Hold, every corner and mode | no violation | SS +10.8 ps, TT +13.9 ps, FF +7.4 ps, the same in both modes (+11.4, +12.9, +4.9) | run 12, sign-off |
-| Port register skew | 5% of the period | 27.0 ps at SS, 20.4 ps at TT, 18.3 ps at FF against 47.15 ps | run 12, sign-off clocks |
-| Slew and capacitance | Liberty's limits | no pin over | run 12, sign-off |
-| Clock slew at registers | 60 ps at TT | 34.0 ps (35.1) | run 12, sign-off |
-| Sustained rows per cycle (64 lanes) | at least 0.8 | 0.8334 (hit rate 0.80) | run 12, sign-off bench `test=workload` |
-| Stall path | single cycle, no exception | setup +141.1 ps at SS and +478.9 ps at FF, hold +38.1 ps at SS and +13.1 ps at FF; at most 5 buffers and inverters on a worst path | run 12, `make check-stall` |
-| `clk` insertion | 300 ps at SS, 50 ps of skew (closure aims) | 340.6 ps mean, 315.9 to 393.7 ps (skew 77.8 ps); 226.9 ps at FF (skew 34.8 ps); run 11: 341.2 ps, skew 77.3 ps; run 10: 348.6 ps, skew 38.6 ps | run 12, `make check-clocks` |
-| `ctl_clk` insertion against `clk` | within 30 ps (plan) | -5.9 ps at SS, -28.3 ps at FF | run 12, `make check-clocks` |
-| SLVT share | at most 28% of cells | 3.83% (2,687 of 70,123) | run 12, `make check-vt` |
-| Cells | about 48,000 (ceiling 96,000) | 62,407 synthesized, 70,123 final, 3,631 of them hold buffers (run 11: 3,649; run 09: 8,342); 52,575 at 32 lanes, synthesis only (run 10) | run 12 |
-| Utilization | 54% at the floorplan | 54.52% at the floorplan, 61.1% final | run 12 |
-| Area | die at most 33,952 um2, height 1.25 x width | die 164.160 x 205.200 um (33,686 um2, 1.2500), core 159.840 x 200.880 um | run 12 |
-| Global-route overflow | none before detailed routing | 0 | run 12 |
-| Router markers | none | 0 after each detailed route and on the final layout | run 12, flow logs and sign-off routing |
-| DRC deck | no violation | 0 | run 12, sign-off drc |
-| LVS | no open, short or port fault | clean, 0 GDS wires missing | run 12, sign-off lvs |
-| Static IR drop | 3% per rail | VDD 1.47% (10.3 mV), VSS 1.85% (12.9 mV); run 10: 5.82% and 2.37% | run 12, sign-off ir |
-| Power | (recorded) | 88.8 mW at TT, 47.2 mW of it in the memories (their Liberty power and the specification's 20 mW); clock tree 17.1 mW, hold buffers 0.35 mW | run 12, sign-off power |
-| Timing models | within 3 ps of flat timing | 2.56 ps at SS and 2.07 ps at FF at worst, 30 of 30 checks within 3 ps at each | run 12, `make check-model` |
-| Coverage | 90% of lines and branches | 99.2% and 99.0% | run 12, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 12, sign-off mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, on run 12's layout at bd21e8d; release run at 2e2da00 SIGNOFF PASS, 31 checks passed | run 12 |
+| Setup, 943 ps at SS with 5% OCV | no violation | SS +25.3 ps, TT +119.7 ps, FF +162.7 ps; shift mode +6.98 ns at SS (run 12: +6.6, +157.6, +191.3 ps; +7.05 ns) | run 17, sign-off |
+| Hold, every corner and mode | no violation | SS +25.9 ps, TT +16.5 ps, FF +8.3 ps, the same in both modes (+10.8, +13.9, +7.4) | run 17, sign-off |
+| Port register skew | 5% of the period | 43.0 ps at SS, 37.1 ps at TT, 34.2 ps at FF against 47.15 ps (27.0, 20.4, 18.3) | run 17, sign-off clocks |
+| Slew and capacitance | Liberty's limits | no pin over; worst slew 288.6 ps at FF against 320 ps | run 17, sign-off |
+| Clock slew at registers | 60 ps at TT | 37.9 ps (34.0) | run 17, sign-off |
+| Sustained rows per cycle (64 lanes) | at least 0.8 | 0.8334 (hit rate 0.80) | run 17, sign-off bench `test=workload` |
+| Stall path | single cycle, no exception | setup +124.0 ps at SS and +463.4 ps at FF, hold +39.8 ps at SS and +13.9 ps at FF, 733 gate enables; at most 8 buffers and inverters on a worst path (run 12: +141.1, +478.9, +38.1, +13.1 ps, 256 enables, 5) | run 17, `make check-stall` |
+| `clk` insertion | 300 ps at SS (release 1.1's aim) | 272.0 ps mean, 246.2 to 315.1 ps; 184.9 ps at FF (340.6 ps, 315.9 to 393.7 ps; 226.9 ps) | run 17, `make check-clocks` |
+| `clk` skew | 50 ps at SS, 40 ps at FF (release 1.1's aims) | 68.8 ps at SS, 54.8 ps at FF, both missed (77.8, 34.8) | run 17, `make check-clocks` |
+| `ctl_clk` insertion against `clk` | within 30 ps (plan) | +12.8 ps at SS, -15.4 ps at FF (-5.9, -28.3) | run 17, `make check-clocks` |
+| SLVT share | at most 28% of cells | 1.81% (1,240 of 68,638) (3.83%) | run 17, `make check-vt` |
+| Cells | about 48,000 (ceiling 96,000) | 62,407 synthesized, 68,638 final, 3,121 of them hold buffers (70,123 and 3,631); 814 clock gates, 557 of them clones; 52,575 at 32 lanes, synthesis only (run 10) | run 17 |
+| Utilization | 54% at the floorplan | 54.52% at the floorplan, 60.6% final (61.1%) | run 17 |
+| Area | die at most 33,952 um2, height 1.25 x width | die 164.160 x 205.200 um (33,686 um2, 1.2500), core 159.840 x 200.880 um | run 17 |
+| Global-route overflow | none before detailed routing | 0 | run 17 |
+| Router markers | none | 0 after each detailed route and on the final layout | run 17, flow logs and sign-off routing |
+| DRC deck | no violation | 0 | run 17, sign-off drc |
+| LVS | no open, short or port fault | clean, 0 GDS wires missing | run 17, sign-off lvs |
+| Static IR drop | 3% per rail | VDD 1.46% (10.2 mV), VSS 1.51% (10.6 mV) (1.47%, 1.85%) | run 17, sign-off ir |
+| Power | (recorded; release 1.1's aims: clock at most 14.0 mW, total no higher than 88.76 mW) | 84.48 mW at TT, 47.2 mW of it in the memories (their Liberty power and the specification's 20 mW); clock tree and gates 12.85 mW, hold buffers 0.30 mW (88.76; 17.1 and 0.35 mW) | run 17, sign-off power |
+| Timing models | within 3 ps of flat timing | 2.57 ps at SS and 2.03 ps at FF at worst, 30 of 30 checks within 3 ps at each (2.56, 2.07) | run 17, `make check-model` |
+| Coverage | 90% of lines and branches | 99.2% and 99.0% | run 17, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 17, sign-off mutants |
+| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed | run 17 |
 
 ## Closed and open
+
+Closed in release 1.1: the clock tree built from the gates' positions. A
+stage after placement splits each clock gate's registers into compact
+groups with a clone of the gate for each further group (814 gates from
+257; none more than 2.3 um from its registers' centroid, against 19 more
+than 15 um before), and the builder builds no tree below a gate and no
+dummy loads. `clk`'s mean insertion fell from 340.6 to 272.0 ps at SS,
+the clock tree's power from 17.1 to 12.85 mW, total power from 88.76 to
+84.48 mW and the hold buffers from 3,631 to 3,121. The repair's first hold
+round may no longer cost setup, its rounds also run while a pin is over
+the slew limit, and its final SLVT swap allows for the offset of the port
+delays' reference pin (runs 14 and 15 failed sign-off on these). The
+repair's opening of a session is one sourced file, the integration notes
+say that no shift-mode timing model is written and what to use instead,
+and run records name runs by commit and run number.
 
 Closed in release 1.0.1: a clean rebuild of one commit. The netlist no
 longer carries the checkout's path in net names; every stage's settings
@@ -110,18 +124,28 @@ with their pin order.
 
 Open, each with its best figure and what limits it:
 
-- `clk` insertion 340.6 ps against the closure's aim of 300 ps (run 12;
-  run 11 read 341.2 ps, run 10 348.6 ps): the register tree is padded to
-  the gate tree, whose deepest branches set the latency.
-- `clk` skew 77.8 ps at SS against the closure's aim of 50 ps (run 12; run
-  11 read 77.3 ps, run 10 38.6 ps). On run 11's layout, where the cause was
-  read (not again on run 12's), placement left lane 9's eight row registers in two
-  groups 48 um apart, one in each lane channel, and the tree builder put
-  the root of their gate's tree 43 um from the gate and one leaf buffer
-  45 um from its registers, so five of them see the edge about 25 ps after
-  the next latest. Port skew, the sign-off bar, is 27.0 ps. Keeping each
-  lane's registers together, or building the small gated trees from the
-  gate's position, was not tried.
+- `clk` skew 68.8 ps at SS against release 1.1's aim of 50 ps, and 54.8 ps
+  at FF against 40 ps (run 17; run 12: 77.8 and 34.8 ps). Three tree-stage
+  variants and a fourth without the builder's delay buffer were tried
+  (`doc/plan.rst`, Clock tree). The ungated registers see the edge from
+  246 ps at SS and the gated ones, through the gate tree and the gates'
+  own 17 to 41 ps, up to 315 ps; at FF the paths were not traced.
+- Port-skew margin: 4.1 ps at SS (43.0 against 47.15 ps, run 17; run 18,
+  with the dummy loads kept, 46.2 ps), against 20.2 ps in run 12. The
+  furthest port registers are the AXI4 input register's, behind its gates.
+- A clean `make signoff` of ce4bcb0, the commit that holds run 17's views,
+  has not been run, so release 1.1 has not yet shown a run passing by
+  itself as run 13 did for 1.0.1. ce4bcb0 changes no input of a stage,
+  and two clean runs of equal stage inputs agreed at every stage that both
+  reached (runs 16 and 17, runs 15 and 18, up to the routed database), but
+  that is not the same as the run.
+- The repair's new slew round has not been exercised: in runs 15, 17 and
+  18 no pin was over the slew limit after the first round.
+- The repair's sessions load both corners, so the SDC's reference pin for
+  the port delays is a compromise between them (5.2 ps from the SS mean in
+  run 17, 9.2 ps in run 15); the final swap widens its margin by that
+  offset, but hold on port paths is still judged on that pin in the
+  rounds.
 - A clean `make signoff` of a commit whose committed views come from an
   earlier layout fails `rebuilt`: the views of a layout can only be
   committed after it is built. Run 12b failed so; the views were then
@@ -185,9 +209,11 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of 8e81410, the commit that
-records release 1.0.1, took 20 minutes (1,211 s) on this machine with an
-empty HOME, beside run 13.
+floorplan and scan check. A clean clone of 8280a5c (run 17's commit)
+took 34 minutes (2,026 s) on this machine with an empty HOME, at the
+lowest scheduling priority beside runs 17 and 18; a clean clone of
+8e81410, the commit that records release 1.0.1, took 20 minutes (1,211 s)
+beside run 13.
 
 | Command | What it does |
 |---|---|
@@ -205,8 +231,11 @@ empty HOME, beside run 13.
 | `make probe-pin-access` | the repair's pin access check on a routed database (`EBP_PROBE_DB`, by default the final one): it must find every pin reachable as written and name a cell's pin that nothing can reach |
 | `tools/compare_fingerprints.sh A B` | compares the stage fingerprints (`NAME.fingerprint` beside each database: cells, nets, name-free placement hash, names hash, wire encoding, worst slack by corner, database hash) of two build folders, stage by stage |
 
-A whole `make signoff` ran in about 1 hour 57 minutes of stages for run
-12 (8 threads, beside run 12b): 13 minutes to placement, 31 from the tree
+A whole `make signoff` ran in about 3 hours for run 17 (8 threads, beside
+run 18): 24 minutes to placement, 53 from the tree to the first GDS, about
+22 for sign-off of the routed database, 43 for the repair (one round), 7
+for the views, 32 for the final sign-off run and about 10 for the
+project's checks. Run 12 (beside run 12b) took about 1 hour 57 minutes: 13 minutes to placement, 31 from the tree
 to the first GDS, 14 for sign-off of the routed database, 30 for the
 repair (one round, no further round needed, and the SLVT swap), 4 for the
 views, 20 for the final sign-off run (the one at bd21e8d) and 5 for the
