@@ -18,8 +18,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 943 ps (1.06 GHz). Every port except ``s_ctl_*`` and
-       ``ctl_rst_n`` is timed on it.
+     - Core clock, 943 ps (1.06 GHz). Every port except ``s_ctl_*``,
+       ``ctl_rst_n``, ``scan_in[15]`` and ``scan_out[15]`` is timed on it.
    * - ``ctl_clk``
      - in
      - Control clock, 1886 ps (530 MHz), a divide-by-two of the core clock
@@ -44,10 +44,9 @@ handshake output of the core interfaces is low: ``s_off_tready``,
 ``s_idx_tready``, ``m_out_tvalid``, ``m_axi_arvalid`` and ``m_axi_rready``.
 They stay low until 3 ``clk`` edges after the first edge at which ``rst_n``
 is sampled high again (the release is delayed by the two-stage reset
-pipeline). The first transfer on a core port can therefore complete at the
-third ``clk`` edge after ``rst_n`` is sampled high; a testbench must accept
-any later start as well, and must not assume a fixed release cycle beyond
-"within 4 edges".
+pipeline). ``s_off_tready``, ``s_idx_tready`` and ``m_axi_rready`` are high
+at the third ``clk`` edge after the first edge at which ``rst_n`` is sampled
+high, so a transfer offered then completes at that edge.
 
 A core reset alone:
 
@@ -55,7 +54,8 @@ A core reset alone:
   tracker, the staging buffer, every partial sum and every output beat not
   yet transferred;
 - returns every register of the register map to its reset value, including
-  the counters and the status bits;
+  the counters and the status bits, and clears the ``BASE_LO`` bits held for
+  the next ``BASE_HI`` write;
 - does not touch the pass-through bus, which keeps running;
 - does not reset the AXI4-Lite engine. While the core is in reset, the
   engine holds ``s_ctl_awready``, ``s_ctl_wready`` and ``s_ctl_arready`` low
@@ -63,7 +63,8 @@ A core reset alone:
   the core has left reset). A write that completed its address and data
   handshakes before that edge is performed before the reset takes hold and
   is then cleared by it; its response is still given, with OKAY. A read
-  that completed its address handshake before that edge returns its data.
+  that completed its address handshake before that edge returns its data,
+  the register's value before the reset or its reset value.
   A handshake at that edge itself counts as completed before it, because
   the ready outputs were driven high before the edge.
 
@@ -75,13 +76,14 @@ arrive after it, and both input streams restart at a batch boundary.
 Control reset
 ~~~~~~~~~~~~~
 
-A control reset alone clears only the AXI4-Lite engine. A transaction in
-progress is dropped without a response, every ``s_ctl_*`` output is low from
-the first ``ctl_clk`` edge at which ``ctl_rst_n`` is sampled low, and the
-engine accepts a new transaction from the second ``ctl_clk`` edge after
-``ctl_rst_n`` is sampled high. The register contents, the counters and the
-core traffic are unaffected. The AXI4-Lite manager must be reset with
-``ctl_rst_n``.
+A control reset alone clears only the AXI4-Lite engine. From the first
+``ctl_clk`` edge at which ``ctl_rst_n`` is sampled low, every ``s_ctl_*``
+output is low and a transaction in progress is dropped without a response. A
+write whose address and data handshakes both completed before that edge is
+still performed, and only its response is dropped. The engine accepts a new
+transaction from the second ``ctl_clk`` edge after ``ctl_rst_n`` is sampled
+high. The register contents, the counters and the core traffic are
+unaffected. The AXI4-Lite manager must be reset with ``ctl_rst_n``.
 
 Pass-through bus
 ----------------
@@ -382,15 +384,18 @@ Error handling
 A row returned with SLVERR or DECERR is summed as returned. The vector of
 every bag that contains it is marked on ``m_out_tuser``, status bit
 ``READ_ERR`` is set, and ``READ_ERR_COUNT`` is incremented once per error
-response. When the error response arrives, the set's valid bit is cleared
-if the set's tag still names that row under the same table. The row is
-written into the cache in queue order like any other miss, and the fill
-marks the set. A hit on a marked set marks its vector as well, so the hits
-that were queued before the valid bit was cleared are marked. A later fill
-of the set with a good row clears the mark. Later lookups of the index miss
-and fetch the row again. Because the valid bit is cleared at the time of the
-response, the miss count of a stream with error responses depends on
-timing.
+response. An error response is counted, and sets ``READ_ERR``, when its row
+is written into the staging buffer, after any staging reads that wait and
+any pending valid-bit clear of an earlier error response (always before a
+vector that holds the row is sent). A few cycles later, the set's valid bit
+is cleared if the set's tag still names that row under the same table. The
+row is written into the cache in queue order like any other miss, and the
+fill marks the set. A hit on a marked set marks its vector as well, so the
+hits that were queued before the valid bit was cleared are marked. A later
+fill of the set with a good row clears the mark. Later lookups of the index
+miss and fetch the row again. Because the valid bit is cleared some cycles
+after the response arrives, the miss count of a stream with error responses
+depends on timing.
 
 A vector is marked when any of its rows came from an error response or
 from a marked set, when its bag is oversize or malformed, or when its bag
@@ -407,7 +412,7 @@ Requests that meet on one resource
      - Outcome
    * - Tag macro and valid bits
      - A tag write for a miss and the lookup of the next index in the same
-       set
+       set. The set of an index is its bits 7 to 0.
      - The next lookup sees the new tag (the pending write is bypassed), so
        two equal indices in a row give one miss and one hit.
    * - Cache data macros
