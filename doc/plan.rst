@@ -1129,7 +1129,10 @@ and the tag macro stand 4.4 um apart, which left one row between their
 halos; the grid generator clipped its M6 between the two macros' grids to a
 piece 32 nm wide, and that row read 5.82% of static drop on ``VDD`` in
 run 10. The floorplan stage now cuts that row back to the part west of the
-macros.
+macros. The floorplan check finds the macros in the database and fails on a
+row within the halo of any of the eight, on a row in a channel under
+``EBP_MIN_CHANNEL``, on a macro without a soft keep-out in front of its pins,
+and on a halo or channel setting that is missing or under 2 um.
 
 Pass-through band
 ~~~~~~~~~~~~~~~~~
@@ -1358,7 +1361,8 @@ Further checks of the project's own:
 - the stall's worst slack and buffer depth at SS and FF, and each clock's
   insertion delay and skew, from the routed database
 - the floorplan and scan targets of the placed design (utilization,
-  keep-outs, pin sides, macro orientation, chains and routing layers)
+  keep-outs, pin sides, macro orientation, rows clear of halos and narrow
+  channels, chains and routing layers)
 
 Timing is signed off in both modes at SS and FF with extracted parasitics,
 5% OCV and the 10% derate on the macros.

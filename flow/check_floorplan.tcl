@@ -106,9 +106,16 @@ if {[llength $staging] == 2 && [[[lindex $staging 0] getBBox] xMax] >= [[[lindex
     fail "the staging macros do not face each other"
 }
 
-# no row within a halo of a macro
+# no row within a halo of any macro
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [$inst getName] $inst]
+    }
+}
+set macros [lmap item [lsort -index 0 $macros] {lindex $item 1}]
 set keep [ord::microns_to_dbu 1.9]
-foreach inst [concat $cache $staging] {
+foreach inst $macros {
     set macro [$inst getBBox]
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -116,6 +123,59 @@ foreach inst [concat $cache $staging] {
             && [$box yMax] > [$macro yMin] - $keep && [$box yMin] < [$macro yMax] + $keep} {
             fail "row [$row getName] enters the halo of [$inst getName]"
             break
+        }
+    }
+}
+
+# no row in a channel between two macros narrower than EBP_MIN_CHANNEL once
+# both halos are taken off, on the geometry that the macro stage cuts by. A
+# setting that is missing or under 2 um fails, and the test then runs at 2 um.
+set limits {}
+foreach setting {EBP_MACRO_HALO EBP_MIN_CHANNEL} {
+    set value 2.0
+    if {![info exists ::env($setting)]} {
+        fail "$setting is not set"
+    } elseif {![string is double -strict $::env($setting)] || $::env($setting) < 2.0} {
+        fail "$setting is $::env($setting), not at least 2 um"
+    } else {
+        set value $::env($setting)
+    }
+    lappend limits [ord::microns_to_dbu $value]
+}
+lassign $limits halo_dbu min_channel
+foreach first $macros {
+    foreach second $macros {
+        if {[string compare [$first getName] [$second getName]] >= 0} continue
+        set a [$first getBBox]
+        set b [$second getBBox]
+        set channels {}
+        # stacked
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]} {
+            set low [expr {min([$a yMax], [$b yMax])}]
+            set high [expr {max([$a yMin], [$b yMin])}]
+            lappend channels [expr {$high - $low}] [expr {max([$a xMin], [$b xMin]) - $halo_dbu}] $low \
+                [expr {min([$a xMax], [$b xMax]) + $halo_dbu}] $high
+        }
+        # side by side
+        if {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            set low [expr {min([$a xMax], [$b xMax])}]
+            set high [expr {max([$a xMin], [$b xMin])}]
+            lappend channels [expr {$high - $low}] $low [expr {max([$a yMin], [$b yMin]) - $halo_dbu}] \
+                $high [expr {min([$a yMax], [$b yMax]) + $halo_dbu}]
+        }
+        foreach {gap x0 y0 x1 y1} $channels {
+            if {$gap <= 0 || $gap - 2 * $halo_dbu >= $min_channel} continue
+            set channel [um [expr {$gap - 2 * $halo_dbu}]]
+            set rows 0
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    fail [format "row %s lies in the %.3f um channel between %s and %s" \
+                        [$row getName] $channel [$first getName] [$second getName]]
+                    incr rows
+                }
+            }
+            puts [format "%d rows in the %.3f um channel between %s and %s" $rows $channel [$first getName] [$second getName]]
         }
     }
 }
@@ -133,12 +193,9 @@ if {[um [expr {$band_y1 - $band_y0}]] < 28.0} {
     fail [format "pass-through band is %.1f um tall" [um [expr {$band_y1 - $band_y0}]]]
 }
 set partial 0
-set soft 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[$blockage isSoft]} {
-        incr soft
-    } elseif {[$blockage getMaxDensity] < 100 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1
+    if {![$blockage isSoft] && [$blockage getMaxDensity] < 100 && [$box yMin] >= $band_y0 && [$box yMax] <= $band_y1
               && [$box getDX] >= [$core dx] * 0.9} {
         incr partial
     }
@@ -146,8 +203,26 @@ foreach blockage [$block getBlockages] {
 if {!$partial} {
     fail "no partial placement blockage over the band"
 }
-if {$soft < [llength [concat $cache $staging]]} {
-    fail "$soft soft keep-outs in front of the macro pins"
+
+# a soft keep-out in front of the pin edge of every macro
+foreach inst $macros {
+    set macro [$inst getBBox]
+    set found 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set offset [expr {[$box xMin] - [$macro xMax]}]
+        } else {
+            set offset [expr {[$macro xMin] - [$box xMax]}]
+        }
+        if {[$blockage isSoft] && $offset >= 0 && $offset <= $halo_dbu
+            && [$box yMin] <= [$macro yMin] && [$box yMax] >= [$macro yMax]} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        fail "[$inst getName] has no soft keep-out in front of its pins"
+    }
 }
 
 # pins by prefix and edge, on M4 to M7; pass-through bit i at one height

@@ -275,6 +275,14 @@ needs = ["build/ebp/3_place.odb", "build/ebp/2_1_floorplan.odb"]
 release = true
 
 [[fault]]
+name = "restored_channel_row"
+build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/restored_channel_row.tcl"
+command = "make -o build/ebp/3_place.odb check-floorplan"
+says = "FAIL row ROW_473_1 lies in the 0.368 um channel between queue_memory.regfile and tag_memory.ram"
+needs = ["build/ebp/3_place.odb", "build/ebp/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
 name = "swapped_west_pins"
 patch = "tests/faults/swapped_west_pins.patch"
 command = "make check-pins"
