@@ -10,9 +10,10 @@ CHECKS_CORNERS = ss ff
 
 .PHONY: checks checks-database check-scan check-xprop check-vt check-stall check-clocks check-utilization \
 	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner) check-model-$(corner)) \
-	check-model check-pins
+	check-model check-pins check-scan-enable $(foreach corner,$(CHECKS_CORNERS),check-scan-enable-$(corner))
 
-checks: check-floorplan check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins
+checks: check-floorplan check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins \
+	check-scan-enable
 
 checks-database:
 	@test -n "$(EBP_DB)" -a -f "$(EBP_DB)" || { echo "FAIL no database: '$(EBP_DB)'"; exit 1; }
@@ -99,6 +100,17 @@ $(foreach corner,$(CHECKS_CORNERS),check-model-$(corner)): check-model-%: checks
 		EBP_SDC=$(EBP_MODEL_VIEWS)/ebp_func.sdc EBP_FLAT=$(CHECKS_OUT)/model_$*_flat.txt \
 		EBP_TOP=$(CHECKS_OUT)/model_top_$*.v EBP_TOLERANCE=$(EBP_MODEL_TOLERANCE) \
 		$(CHECKS_STA) checks/model_check.tcl | tee $(CHECKS_OUT)/model_$*.log | $(checks_filter)
+
+# every scan enable and clock gate test enable timed from scan_en in shift
+# mode, with its setup and hold slack at each corner in a table
+EBP_SHIFT_SDC ?= flow/sdc/ebp_shift.sdc
+
+check-scan-enable: $(foreach corner,$(CHECKS_CORNERS),check-scan-enable-$(corner))
+
+$(foreach corner,$(CHECKS_CORNERS),check-scan-enable-$(corner)): check-scan-enable-%: checks-database
+	set -o pipefail; EBP_DB=$(EBP_DB) EBP_SDC=$(EBP_SHIFT_SDC) EBP_CORNER=$* EBP_SPEF=$(call checks_spef,$*) \
+		EBP_TABLE=$(CHECKS_OUT)/scan_enable_$*.tsv $(CHECKS_OPENROAD) checks/scan_enable.tcl \
+		| tee $(CHECKS_OUT)/scan_enable_$*.log | $(checks_filter)
 
 # pin order files of both neighbours against the abstract
 EBP_PINS_VIEWS ?= views

@@ -739,8 +739,11 @@ derate (estimate).
      - 1290
      - first and last flip-flop of the ``ctl_clk`` chain
 
-``scan_en`` is held at a constant in each mode and is not timed at speed.
-Registers on port paths are kept within 30 ps of the mean clock arrival.
+In ``func`` mode ``scan_en`` is held at 0 and is not timed at speed. In
+``shift`` mode it has the 2,500 ps budget of every port and is timed at the
+scan enable of every flip-flop and the test enable of every clock gate.
+Registers on port paths are kept within 5% of the period (47.15 ps) of the
+mean clock arrival.
 
 Clocks, resets and modes
 ------------------------
@@ -971,7 +974,7 @@ Modes
      - ``flow/sdc/ebp_func.sdc``
    * - ``shift``
      - ``clk`` and ``ctl_clk`` at 10 ns
-     - 1
+     - 1 while shifting, timed
      - ``flow/sdc/ebp_shift.sdc``
 
 Scan is full scan with 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``,

@@ -31,15 +31,14 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 10 [all_outputs]
 
-# scan shift mode holds the enable high
-set_case_analysis 1 [get_ports scan_en]
-
 # every port gets 2.5 ns, counted from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctl_clk]
 
 # core clock ports
+# scan_en has no case analysis in this mode, so that its switch between
+# shift and capture is timed at every scan enable and clock gate test enable
 set core_in [get_ports {s_off_tvalid s_off_tdata* s_off_tlast s_idx_tvalid s_idx_tdata* s_idx_tkeep* s_idx_tlast pt_in_valid pt_in_data* m_out_tready m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rid* m_axi_rresp* rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_out [get_ports {s_off_tready s_idx_tready pt_out_valid pt_out_data* m_out_tvalid m_out_tdata* m_out_tlast m_out_tuser m_axi_arvalid m_axi_araddr* m_axi_arid* m_axi_rready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max 2500 $core_in
