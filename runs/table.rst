@@ -217,3 +217,25 @@ otherwise. A dash means the figure does not exist at that stage.
      - -
      - 32,109
      - 14-gates.rst
+   * - 19
+     - b209a3f (ce4bcb0 with documents), clean clone on another machine, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: SIGNOFF PASS by itself, 30 checks, every view as committed; the project's checks passed
+     - +25.3 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 68,638
+     - 32,109
+     - 19-scan-enable.rst
+   * - 20
+     - b738044, in run 19's clone and build (shift views, sign-off and checks redone)
+     - ``make signoff EBP_RECORD=--record``: ``scan_en`` timed in shift; SIGNOFF PASS, 29 checks; the project's checks passed
+     - +25.3 (sign-off; shift +5.08 ns)
+     - 0
+     - +8.3 (sign-off; scan enables +19.2)
+     - 0
+     - 0 (run 19's layout)
+     - 68,638
+     - 32,109
+     - 19-scan-enable.rst
