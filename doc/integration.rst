@@ -166,6 +166,9 @@ must leave each port at least the time below and drive and load it no harder.
    * - ``ctl_rst_n``, ``scan_in[15]``, ``scan_out[15]``
      - ``ctl_clk``
      - 470 (2,500 in scan shift)
+   * - ``scan_en``
+     - ``clk``
+     - held at 0 (2,500 in scan shift)
 
 The slack of each port group on run 17's final layout (release 1.1), flat with the
 views' parasitics (the flat side of ``make check-model``, whose SPEF equals
@@ -266,6 +269,17 @@ clock arrival to 5% of the period (47.15 ps for ``clk``). On run 17 it is
 18.3 ps); the furthest port registers are the AXI4 input register's
 (``tracker.response_data``), behind its gates.
 
+In scan shift ``scan_en`` is timed like every other port, from its pin to
+the scan enable of every flip-flop and the test enable of every clock gate.
+On run 19's final layout with sign-off's parasitics (run 20's ``make
+check-scan-enable``), the 10,899 flip-flop enables and 814 gate enables
+have at least 5,083.5 ps of setup slack at SS and 19.2 ps of hold slack at
+FF (41.3 ps at the gates). The enable is distributed through a chain of
+buffers (24 in series to the furthest flip-flop), and it reaches the
+furthest flip-flops 2.3 ns after the pin at SS,
+so it serves the 10 ns shift and capture of the scan mode and is not fit
+for an at-speed capture.
+
 Hand-off views
 --------------
 
@@ -318,8 +332,10 @@ mode only, so a top that reads them sees no arcs of ``scan_in``,
 netlist with the SPEF of each corner, flat, under ``views/ebp_shift.sdc``,
 or hold its scan paths to that view's port budgets. In shift every port,
 ``scan_en`` included, has 2,500 ps of external delay in the 10 ns period,
-which the view gives at the clock pins. The macro's own shift mode is
-signed off flat (sign-off's ``shift`` mode).
+which the view gives at the clock pins. Neither the view nor the macro's
+own sign-off holds ``scan_en`` at a constant in shift, so both time its
+paths to the scan and test enables. The macro's shift mode is signed off
+flat (sign-off's ``shift`` mode).
 
 ``make check-pins`` checks the pin order files against the LEF, and
 ``make check-model`` times every port group at SS and FF from the Liberty

@@ -18,7 +18,7 @@ other cache macros as a facing pair and a single one in the north half, and
 the two staging macros in the south half, with the pass-through band between
 the rows.
 
-**Status: release 1.1 signed off on its layout (SIGNOFF PASS in the release run); release 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
+**Status: release 1.1's layout signed off again under the amended shift constraints (SIGNOFF PASS in runs 19 and 20); release 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
 hands over the layout and views of run 17, a `make signoff` from a clean
 clone of commit 8280a5c with an empty `build/` at 8 threads, into which no
 commit was pulled while it ran. It plans the gated part of the clock tree
@@ -32,9 +32,18 @@ release 1.0.1's views; the project's checks pass on its layout. Its views
 and record were then committed (ce4bcb0), and the release run
 (`signoff run --release` at ce4bcb0 on run 17's layout) ended in SIGNOFF
 PASS with 31 checks passed, 10 of 10 planted faults caught and 19 of 19
-recorded figures within 2%. A
-clean `make signoff` of ce4bcb0 itself, which would pass by itself as run
-13 did for 1.0.1, has not been run.
+recorded figures within 2%. Run 19, a clean `make signoff` of b209a3f
+(ce4bcb0 with documents on top) on another machine, built every text view
+byte for byte as committed and ended in SIGNOFF PASS by itself with 30
+checks, every recorded figure within 2% and every project check passing.
+
+Since then the shift constraints no longer hold `scan_en` at a constant,
+so its paths to the scan enable of every flip-flop and the test enable of
+every clock gate are timed in shift mode, and the shift view changed with
+them. Run 20 (`make signoff` of b738044 on run 19's layout, which the
+change does not touch) ended in SIGNOFF PASS with 29 checks and every
+project check passing, and `make check-scan-enable` times all 11,713
+enables (`runs/19-scan-enable.rst`).
 
 Release 1.0.1 (run 12, commit 2e2da00) stays buildable: `doc/release.rst`
 says how (a clean `make signoff` of e7e5b35, as run 13 did, gives its
@@ -57,8 +66,9 @@ another run. Run 12's figure (release 1.0.1) follows in brackets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, 943 ps at SS with 5% OCV | no violation | SS +25.3 ps, TT +119.7 ps, FF +162.7 ps; shift mode +6.98 ns at SS (run 12: +6.6, +157.6, +191.3 ps; +7.05 ns) | run 17, sign-off |
+| Setup, 943 ps at SS with 5% OCV | no violation | SS +25.3 ps, TT +119.7 ps, FF +162.7 ps; shift mode +5.08 ns at SS, at a scan enable (run 12: +6.6, +157.6, +191.3 ps; +7.05 ns with `scan_en` held) | run 17, sign-off; shift run 20 |
 | Hold, every corner and mode | no violation | SS +25.9 ps, TT +16.5 ps, FF +8.3 ps, the same in both modes (+10.8, +13.9, +7.4) | run 17, sign-off |
+| Scan and test enables in shift | timed, no violation | 11,713 of 11,713 timed; setup +5,083.5 ps at SS, hold +19.2 ps at FF (flip-flops), +41.3 ps at FF (gates) | run 20, `make check-scan-enable` |
 | Port register skew | 5% of the period | 43.0 ps at SS, 37.1 ps at TT, 34.2 ps at FF against 47.15 ps (27.0, 20.4, 18.3) | run 17, sign-off clocks |
 | Slew and capacitance | Liberty's limits | no pin over; worst slew 288.6 ps at FF against 320 ps | run 17, sign-off |
 | Clock slew at registers | 60 ps at TT | 37.9 ps (34.0) | run 17, sign-off |
@@ -80,9 +90,19 @@ another run. Run 12's figure (release 1.0.1) follows in brackets.
 | Timing models | within 3 ps of flat timing | 2.57 ps at SS and 2.03 ps at FF at worst, 30 of 30 checks within 3 ps at each (2.56, 2.07) | run 17, `make check-model` |
 | Coverage | 90% of lines and branches | 99.2% and 99.0% | run 17, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 17, sign-off mutants |
-| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed | run 17 |
+| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks | runs 17, 19 and 20 |
 
 ## Closed and open
+
+Closed after release 1.1: `scan_en` is timed in shift mode, in the flow's
+shift SDC and in the shift view, at every scan enable and clock gate test
+enable (0 of 11,713 before, all after, none failing); the floorplan check
+holds all eight macros, not six, to their halos and soft keep-outs, fails
+on a row in a channel between two macros under `EBP_MIN_CHANNEL` and on a
+missing halo or channel setting, and a planted fault (`restored_channel_row`,
+run 10's row between the queue and tag macros) that the old check passed
+now fails it; and the Interface chapter states the reset, error-response
+and set-index behaviour that a testbench needs.
 
 Closed in release 1.1: the clock tree built from the gates' positions. A
 stage after placement splits each clock gate's registers into compact
@@ -133,12 +153,13 @@ Open, each with its best figure and what limits it:
 - Port-skew margin: 4.1 ps at SS (43.0 against 47.15 ps, run 17; run 18,
   with the dummy loads kept, 46.2 ps), against 20.2 ps in run 12. The
   furthest port registers are the AXI4 input register's, behind its gates.
-- A clean `make signoff` of ce4bcb0, the commit that holds run 17's views,
-  has not been run, so release 1.1 has not yet shown a run passing by
-  itself as run 13 did for 1.0.1. ce4bcb0 changes no input of a stage,
-  and two clean runs of equal stage inputs agreed at every stage that both
-  reached (runs 16 and 17, runs 15 and 18, up to the routed database), but
-  that is not the same as the run.
+- The scan enable reaches its furthest flip-flop through 24 buffers in
+  series, 2.3 ns after the pin at SS (run 20). It serves the 10 ns shift
+  mode that the specification asks for, but not an at-speed capture.
+- Run 20 is not a clean run: it redid the shift views, sign-off and the
+  checks in run 19's build folder. The change touches no stage of the
+  layout, and run 19 was clean, but no single clean run of b738044 or later
+  has been made.
 - The repair's new slew round has not been exercised: in runs 15, 17 and
   18 no pin was over the slew limit after the first round.
 - The repair's sessions load both corners, so the SDC's reference pin for
@@ -184,7 +205,7 @@ and 16 of 20 in control logic.
 | `tests/cases/` | test cases written by `model/make_cases.py` |
 | `tests/faults/` | planted faults of the project's own checks, run by a release |
 | `flow/` | ORFS synthesis settings, constraints by mode, the project's own Tcl stages, the repair and the views |
-| `checks/` | the project's own checks: scan shift, four-state reset, Vt share, stall path, clock insertion, utilization, timing models, pin order; the probe of the repair's pin access check |
+| `checks/` | the project's own checks: scan shift, four-state reset, Vt share, stall path, clock insertion, utilization, timing models, pin order, the scan and test enables in shift; the probe of the repair's pin access check |
 | `views/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC by mode, pin order of the west and east edges |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | the bump model's source points, the checkout's file times and the comparison of two runs' stage fingerprints |
@@ -209,9 +230,10 @@ It runs the reference model's self-tests, the four-state reset check, the
 testbench, coverage and mutants through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of 8280a5c (run 17's commit)
-took 34 minutes (2,026 s) on this machine with an empty HOME, at the
-lowest scheduling priority beside runs 17 and 18; a clean clone of
+floorplan and scan check. A clean clone of b738044 (run 20's commit)
+took 23 minutes (1,403 s) on this machine with an empty HOME, at the
+lowest scheduling priority beside runs 19 and 20; one of 8280a5c (run 17's
+commit) took 34 minutes (2,026 s) beside runs 17 and 18; a clean clone of
 8e81410, the commit that records release 1.0.1, took 20 minutes (1,211 s)
 beside run 13.
 
@@ -231,7 +253,10 @@ beside run 13.
 | `make probe-pin-access` | the repair's pin access check on a routed database (`EBP_PROBE_DB`, by default the final one): it must find every pin reachable as written and name a cell's pin that nothing can reach |
 | `tools/compare_fingerprints.sh A B` | compares the stage fingerprints (`NAME.fingerprint` beside each database: cells, nets, name-free placement hash, names hash, wire encoding, worst slack by corner, database hash) of two build folders, stage by stage |
 
-A whole `make signoff` ran in about 3 hours for run 17 (8 threads, beside
+Run 19, alone on the machine at 8 threads, took 2 hours 15 minutes: 21
+minutes to placement, 33 from the gates to the first GDS, 38 for sign-off
+of the routed database, 11 for the repair and the views, and 32 for the
+final sign-off run and the project's checks. A whole `make signoff` ran in about 3 hours for run 17 (8 threads, beside
 run 18): 24 minutes to placement, 53 from the tree to the first GDS, about
 22 for sign-off of the routed database, 43 for the repair (one round), 7
 for the views, 32 for the final sign-off run and about 10 for the
