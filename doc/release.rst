@@ -1,6 +1,35 @@
 Releases
 ========
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 hands over release 1.1's layout with an amended shift-mode
+view. The shift constraints no longer hold ``scan_en`` at a constant, so
+in shift mode its paths to the scan enable of every flip-flop and the test
+enable of every clock gate are timed with the 2,500 ps budget of every port,
+in the macro's sign-off and in ``views/ebp_shift.sdc``. No stage of the
+layout changed, and the other views are release 1.1's.
+
+Run 19, a clean ``make signoff`` of b209a3f (release 1.1's views commit
+with documents on top) on another machine, rebuilt every text view byte for
+byte and ended in **SIGNOFF PASS** by itself with 30 checks. Run 20 then
+ran ``make signoff EBP_RECORD=--record`` of b738044 in run 19's build
+folder, where make redid only the shift views, the sign-off and the
+project's checks: **SIGNOFF PASS** with 29 checks, every project check
+passing. Shift-mode setup is +5.08 ns at SS, at a scan enable (+6.98 ns
+with ``scan_en`` held), hold is unchanged at +8.3 ps at FF, and ``make
+check-scan-enable`` times all 11,713 enables with at least 19.2 ps of hold
+at FF (``runs/19-scan-enable.rst``). Commit 0f93626 adds run 20's record
+of figures.
+
+The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
+--release`` on run 19's layout at b0f58be (18:44 to 19:10 UTC), ended in
+**SIGNOFF PASS** with 31 checks passed, among them ``rebuilt`` (7 of 7
+views), ``faults`` (11 of 11, with the new ``restored_channel_row`` of the
+floorplan check) and ``record`` (19 figures within 2% of
+``runs/signoff.csv``).
+
 Release 1.1
 -----------
 
@@ -95,8 +124,8 @@ The views are the same set as release 1.0.1's (below), built from run
 Open items of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A clean ``make signoff`` of ce4bcb0, which would pass by itself as run 13
-  did for 1.0.1, has not been run.
+- A clean ``make signoff`` of ce4bcb0 itself was not run; run 19, of
+  b209a3f (ce4bcb0 with documents on top), passed by itself.
 - ``clk``'s skew misses its aims (68.8 ps at SS against 50 ps, 54.8 ps at
   FF against 40 ps); ``tb/pending`` lists both with their cause.
 - Port skew passes with 4.1 ps of margin at SS.

@@ -152,3 +152,12 @@ that it built equals the committed one (``rebuilt`` 7 of 7).
    * - Scan and test enables timed (``make check-scan-enable``)
      - 0 of 11,713
      - 11,713 of 11,713; hold +19.2 ps at FF
+
+The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
+--release`` in the same clone at b0f58be (18:44 to 19:10 UTC), ended in
+SIGNOFF PASS with 31 checks: ``rebuilt`` 7 of 7, ``record`` 19 of 19 against
+run 20's record, and ``faults`` 11 of 11. The new fault
+``restored_channel_row`` printed ``FAIL row ROW_473_1 lies in the 0.368 um
+channel between queue_memory.regfile and tag_memory.ram`` from the mended
+floorplan check. The check as it stood before passed on the same faulted
+placement, and the mended check passes on the unfaulted one.

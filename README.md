@@ -18,7 +18,7 @@ other cache macros as a facing pair and a single one in the north half, and
 the two staging macros in the south half, with the pass-through band between
 the rows.
 
-**Status: release 1.1's layout signed off again under the amended shift constraints (SIGNOFF PASS in runs 19 and 20); release 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
+**Status: release 1.1.1 signed off (SIGNOFF PASS in run 20 and in the release run): release 1.1's layout under the amended shift constraints; releases 1.1 and 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
 hands over the layout and views of run 17, a `make signoff` from a clean
 clone of commit 8280a5c with an empty `build/` at 8 threads, into which no
 commit was pulled while it ran. It plans the gated part of the clock tree
@@ -43,7 +43,10 @@ every clock gate are timed in shift mode, and the shift view changed with
 them. Run 20 (`make signoff` of b738044 on run 19's layout, which the
 change does not touch) ended in SIGNOFF PASS with 29 checks and every
 project check passing, and `make check-scan-enable` times all 11,713
-enables (`runs/19-scan-enable.rst`).
+enables (`runs/19-scan-enable.rst`). The release run at b0f58be on that
+layout ended in SIGNOFF PASS with 31 checks, 11 of 11 planted faults
+caught and 19 of 19 recorded figures within 2% (release 1.1.1 in
+`doc/release.rst`).
 
 Release 1.0.1 (run 12, commit 2e2da00) stays buildable: `doc/release.rst`
 says how (a clean `make signoff` of e7e5b35, as run 13 did, gives its
@@ -90,7 +93,7 @@ another run. Run 12's figure (release 1.0.1) follows in brackets.
 | Timing models | within 3 ps of flat timing | 2.57 ps at SS and 2.03 ps at FF at worst, 30 of 30 checks within 3 ps at each (2.56, 2.07) | run 17, `make check-model` |
 | Coverage | 90% of lines and branches | 99.2% and 99.0% | run 17, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 17, sign-off mutants |
-| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks | runs 17, 19 and 20 |
+| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks; release run at b0f58be SIGNOFF PASS, 31 checks, 11 of 11 planted faults | runs 17, 19 and 20 |
 
 ## Closed and open
 
