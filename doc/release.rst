@@ -28,7 +28,11 @@ The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
 **SIGNOFF PASS** with 31 checks passed, among them ``rebuilt`` (7 of 7
 views), ``faults`` (11 of 11, with the new ``restored_channel_row`` of the
 floorplan check) and ``record`` (19 figures within 2% of
-``runs/signoff.csv``).
+``runs/signoff.csv``). Run 21, a clean ``make signoff`` of b0f58be with
+an empty ``build/`` at 8 threads (18:44 to 20:45 UTC, beside the release
+run for its first 26 minutes), gave every stage fingerprint equal to run
+19's, the final database's included, and ended in **SIGNOFF PASS** by
+itself with 30 checks, every project check passing.
 
 Release 1.1
 -----------
@@ -116,7 +120,11 @@ The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
 views equal to the committed ones), ``faults`` (each of the 10 planted
 faults of ``tests/faults`` failed the check or test that it targets, and
 each passed without it) and ``record`` (19 figures within 2% of
-``runs/signoff.csv``).
+``runs/signoff.csv``). Run 21, a clean ``make signoff`` of b0f58be with
+an empty ``build/`` at 8 threads (18:44 to 20:45 UTC, beside the release
+run for its first 26 minutes), gave every stage fingerprint equal to run
+19's, the final database's included, and ended in **SIGNOFF PASS** by
+itself with 30 checks, every project check passing.
 
 The views are the same set as release 1.0.1's (below), built from run
 17's final layout; the text views are committed at ce4bcb0.
@@ -184,7 +192,11 @@ The project's own checks all passed on the same layout, in run 12's
 ``make signoff``.
 
 The release run, ``signoff run signoff/ebp.toml -D layout=build/ebp/eco
---release`` on the same layout at 2e2da00 (from 20:33 UTC): ended in **SIGNOFF PASS** at 20:53 with 31 checks passed: the 29 above, ``faults`` (each of the 10 planted faults of ``tests/faults`` failed the check or test that it targets, and each passed without it) and ``record`` (19 figures within 2% of ``runs/signoff.csv``).
+--release`` on the same layout at 2e2da00 (from 20:33 UTC): ended in **SIGNOFF PASS** at 20:53 with 31 checks passed: the 29 above, ``faults`` (each of the 10 planted faults of ``tests/faults`` failed the check or test that it targets, and each passed without it) and ``record`` (19 figures within 2% of ``runs/signoff.csv``). Run 21, a clean ``make signoff`` of b0f58be with
+an empty ``build/`` at 8 threads (18:44 to 20:45 UTC, beside the release
+run for its first 26 minutes), gave every stage fingerprint equal to run
+19's, the final database's included, and ended in **SIGNOFF PASS** by
+itself with 30 checks, every project check passing.
 
 ``make signoff`` itself did not end in SIGNOFF PASS in either clean run of
 29f85c9: run 12's sign-off run was killed by the kernel's out-of-memory

@@ -1,5 +1,5 @@
-Runs 19 and 20: release 1.1 rebuilt, and scan_en timed in shift mode
-======================================================================
+Runs 19 to 21: release 1.1 rebuilt, and scan_en timed in shift mode
+===================================================================
 
 Run 19
 ------
@@ -161,3 +161,16 @@ run 20's record, and ``faults`` 11 of 11. The new fault
 channel between queue_memory.regfile and tag_memory.ram`` from the mended
 floorplan check. The check as it stood before passed on the same faulted
 placement, and the mended check passes on the unfaulted one.
+
+Run 21
+------
+
+Run 21 is ``make signoff`` on a clean clone of b0f58be with an empty
+``build/`` at 8 threads, started at 18:44 UTC beside the release run and
+ended at 20:45 UTC (2 hours 1 minute). Every stage fingerprint equals run
+19's, the final database's included (``tools/compare_fingerprints.sh``, 18
+of 18 stages the same). Its sign-off ended in SIGNOFF PASS with 30 checks,
+``rebuilt`` 7 of 7 and ``record`` 19 of 19 against run 20's record, and
+every project check passed; its ``make check-scan-enable`` tables are byte
+for byte run 20's. Its figures are run 20's but the testbench's simulation
+time.

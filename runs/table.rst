@@ -239,3 +239,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 68,638
      - 32,109
      - 19-scan-enable.rst
+   * - 21
+     - b0f58be, clean clone, nothing pulled in (RTL d1bea50)
+     - ``make signoff``: SIGNOFF PASS by itself, 30 checks; every stage fingerprint as run 19's; the project's checks passed
+     - +25.3 (sign-off; shift +5.08 ns)
+     - 0
+     - +8.3 (sign-off; scan enables +19.2)
+     - 0
+     - 0 (router, each route, and sign-off); drc and lvs pass
+     - 68,638
+     - 32,109
+     - 19-scan-enable.rst

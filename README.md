@@ -18,7 +18,7 @@ other cache macros as a facing pair and a single one in the north half, and
 the two staging macros in the south half, with the pass-through band between
 the rows.
 
-**Status: release 1.1.1 signed off (SIGNOFF PASS in run 20 and in the release run): release 1.1's layout under the amended shift constraints; releases 1.1 and 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
+**Status: release 1.1.1 signed off (SIGNOFF PASS in run 20, in the release run and in run 21, a clean run of b0f58be): release 1.1's layout under the amended shift constraints; releases 1.1 and 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
 hands over the layout and views of run 17, a `make signoff` from a clean
 clone of commit 8280a5c with an empty `build/` at 8 threads, into which no
 commit was pulled while it ran. It plans the gated part of the clock tree
@@ -46,7 +46,9 @@ project check passing, and `make check-scan-enable` times all 11,713
 enables (`runs/19-scan-enable.rst`). The release run at b0f58be on that
 layout ended in SIGNOFF PASS with 31 checks, 11 of 11 planted faults
 caught and 19 of 19 recorded figures within 2% (release 1.1.1 in
-`doc/release.rst`).
+`doc/release.rst`). Run 21, a clean `make signoff` of b0f58be, gave every
+stage fingerprint equal to run 19's (the final database's included) and
+SIGNOFF PASS by itself with 30 checks, every project check passing.
 
 Release 1.0.1 (run 12, commit 2e2da00) stays buildable: `doc/release.rst`
 says how (a clean `make signoff` of e7e5b35, as run 13 did, gives its
@@ -93,7 +95,7 @@ another run. Run 12's figure (release 1.0.1) follows in brackets.
 | Timing models | within 3 ps of flat timing | 2.57 ps at SS and 2.03 ps at FF at worst, 30 of 30 checks within 3 ps at each (2.56, 2.07) | run 17, `make check-model` |
 | Coverage | 90% of lines and branches | 99.2% and 99.0% | run 17, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 17, sign-off mutants |
-| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks; release run at b0f58be SIGNOFF PASS, 31 checks, 11 of 11 planted faults | runs 17, 19 and 20 |
+| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks; release run at b0f58be SIGNOFF PASS, 31 checks, 11 of 11 planted faults; run 21 (clean, b0f58be) SIGNOFF PASS, 30 checks | runs 17, 19, 20 and 21 |
 
 ## Closed and open
 
@@ -159,10 +161,6 @@ Open, each with its best figure and what limits it:
 - The scan enable reaches its furthest flip-flop through 24 buffers in
   series, 2.3 ns after the pin at SS (run 20). It serves the 10 ns shift
   mode that the specification asks for, but not an at-speed capture.
-- Run 20 is not a clean run: it redid the shift views, sign-off and the
-  checks in run 19's build folder. The change touches no stage of the
-  layout, and run 19 was clean, but no single clean run of b738044 or later
-  has been made.
 - The repair's new slew round has not been exercised: in runs 15, 17 and
   18 no pin was over the slew limit after the first round.
 - The repair's sessions load both corners, so the SDC's reference pin for
