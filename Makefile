@@ -41,7 +41,7 @@ early: build/ebp/3_place.odb
 model:
 	bash model/murphi/run.sh
 
-ci: model-test check-xprop function early check-floorplan
+ci: model-test check-xprop check-control-reset function early check-floorplan
 
 # the whole rebuild to GDS, the repair on sign-off's parasitics and the
 # sign-off run, then the project's own checks on the repaired database with

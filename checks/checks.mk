@@ -8,11 +8,11 @@ CHECKS_OUT ?= build/checks
 CHECKS_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 CHECKS_CORNERS = ss ff
 
-.PHONY: checks checks-database check-scan check-xprop check-vt check-stall check-clocks check-utilization \
+.PHONY: checks checks-database check-scan check-xprop check-control-reset check-vt check-stall check-clocks check-utilization \
 	$(foreach corner,$(CHECKS_CORNERS),check-stall-$(corner) check-clocks-$(corner) check-model-$(corner)) \
 	check-model check-pins check-scan-enable $(foreach corner,$(CHECKS_CORNERS),check-scan-enable-$(corner))
 
-checks: check-floorplan check-scan check-xprop check-vt check-stall check-clocks check-utilization check-model check-pins \
+checks: check-floorplan check-scan check-xprop check-control-reset check-vt check-stall check-clocks check-utilization check-model check-pins \
 	check-scan-enable
 
 checks-database:
@@ -48,6 +48,21 @@ check-xprop:
 		$(EBP_RTL)/macros/*.v sim/ICGx1_ASAP7_75t_R.v
 	set -o pipefail; vvp -n $(CHECKS_OUT)/xprop.vvp | tee $(CHECKS_OUT)/xprop.log
 	grep -q "^PASS" $(CHECKS_OUT)/xprop.log
+
+# the directed control-reset bench alone, as sign-off's coverage and mutants
+# checks run it beside the testbench: the write cases of the Interface
+# chapter's Control reset section on the RTL
+check-control-reset:
+	rm -rf $(CHECKS_OUT)/control_reset
+	mkdir -p $(CHECKS_OUT)/control_reset
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+		--Mdir $(CHECKS_OUT)/control_reset/obj --top-module control_reset_tb -o bench \
+		$(EBP_RTL)/*.v $(EBP_RTL)/macros/*.v sim/ICGx1_ASAP7_75t_R.v tests/control_reset_tb.sv \
+		> $(CHECKS_OUT)/control_reset/build.log 2>&1 || { tail -20 $(CHECKS_OUT)/control_reset/build.log; exit 1; }
+	set -o pipefail; $(CHECKS_OUT)/control_reset/obj/bench +period_ns=0.943 | grep -v "^- " \
+		| tee $(CHECKS_OUT)/control_reset.log
+	grep -q "^BENCH PASS" $(CHECKS_OUT)/control_reset.log && ! grep -q "BENCH FAIL" $(CHECKS_OUT)/control_reset.log
 
 # share of SLVT cells; the specification's limit
 EBP_SLVT_LIMIT = 28

@@ -80,7 +80,9 @@ A control reset alone clears only the AXI4-Lite engine. From the first
 ``ctl_clk`` edge at which ``ctl_rst_n`` is sampled low, every ``s_ctl_*``
 output is low and a transaction in progress is dropped without a response. A
 write whose address and data handshakes both completed before that edge is
-still performed, and only its response is dropped. The engine accepts a new
+still performed, and only its response is dropped. A handshake at that edge
+itself does not count as completed, so a write with its address or data
+handshake at that edge is not performed. The engine accepts a new
 transaction from the second ``ctl_clk`` edge after ``ctl_rst_n`` is sampled
 high. The register contents, the counters and the core traffic are
 unaffected. The AXI4-Lite manager must be reset with ``ctl_rst_n``.

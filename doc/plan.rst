@@ -942,11 +942,14 @@ The registers that drive the handshake outputs are also reset by the raw
 port, so they are low from the first edge at which the reset is sampled.
 These are ``s_off_tready``, ``s_idx_tready``, ``m_out_tvalid``,
 ``m_axi_arvalid`` and ``m_axi_rready`` for ``rst_n``, and the AXI4-Lite
-ready and valid outputs for ``ctl_rst_n``. The raw ``rst_n`` must reach
-these registers within 445 ps (943 - 470 - 28). The AXI4-Lite engine also
-samples the raw ``rst_n`` at every ``ctl_clk`` edge and holds its ready
-outputs low until the pipelined core reset has ended, a path with 425 ps
-after the inter-clock uncertainty.
+ready and valid outputs for ``ctl_rst_n``. The AXI4-Lite engine's write
+state (the address and data held flags, the issue flag and the write
+strobe) is reset by the raw ``ctl_rst_n`` too, so a write with its address
+or data handshake at the first edge of a control reset is not issued. The
+raw ``rst_n`` must reach these registers within 445 ps (943 - 470 - 28).
+The AXI4-Lite engine also samples the raw ``rst_n`` at every ``ctl_clk``
+edge and holds its ready outputs low until the pipelined core reset has
+ended, a path with 425 ps after the inter-clock uncertainty.
 
 A core reset alone clears the unpacker, the lookup pipeline and bypass, the
 256 valid flip-flops, the queue pointers and prefetch buffer, the tracker,

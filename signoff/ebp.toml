@@ -65,6 +65,15 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# a directed bench of a control reset at each placing of a write's address and
+# data handshakes around the reset's first edge (Interface chapter, Reset,
+# Control reset); the main bench accepts either outcome for a write with a
+# handshake at that edge
+[[extra_bench]]
+top = "control_reset_tb"
+files = ["tests/control_reset_tb.sv"]
+plusargs = ["+test=control_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -295,4 +304,18 @@ build = "openroad -no_init -no_splash -threads 2 -exit tests/faults/wrong_edge_s
 command = "make check-scan EBP_DB=build/ebp/eco/6_final.odb"
 says = "FAIL scan shift:"
 needs = ["build/ebp/eco/6_final.odb"]
+release = true
+
+[[fault]]
+name = "control_reset_edge_write"
+patch = "tests/faults/control_reset_edge_write.patch"
+command = "make check-control-reset"
+says = "address handshake at -1, data at 0: MISS_CAP 5, expected 9"
+release = true
+
+[[fault]]
+name = "late_write_issue"
+patch = "tests/faults/late_write_issue.patch"
+command = "make check-control-reset"
+says = "address handshake at -1, data at -1: MISS_CAP 9, expected 5"
 release = true

@@ -107,7 +107,17 @@ on a row in a channel between two macros under `EBP_MIN_CHANNEL` and on a
 missing halo or channel setting, and a planted fault (`restored_channel_row`,
 run 10's row between the queue and tag macros) that the old check passed
 now fails it; and the Interface chapter states the reset, error-response
-and set-index behaviour that a testbench needs.
+and set-index behaviour that a testbench needs. Its Control reset section
+now also says that a write with its address or data handshake at the
+reset's first edge is not performed, as the register block behaves (its
+engine reset takes the raw `ctl_rst_n`). The testbench accepts either
+outcome for a write that a control reset drops, so a directed bench
+(`tests/control_reset_tb.sv`, `make check-control-reset`) places the two
+handshakes at each edge around the reset's first edge and reads
+`MISS_CAP` after it; sign-off's coverage and mutants checks run it beside
+the testbench, and two planted faults of the write channel (a write issued
+at that edge, and every write issued an edge late), which the testbench's
+`resets`, `registers` and `random` runs pass, fail it.
 
 Closed in release 1.1: the clock tree built from the gates' positions. A
 stage after placement splits each clock gate's registers into compact
@@ -161,6 +171,10 @@ Open, each with its best figure and what limits it:
 - The scan enable reaches its furthest flip-flop through 24 buffers in
   series, 2.3 ns after the pin at SS (run 20). It serves the 10 ns shift
   mode that the specification asks for, but not an at-speed capture.
+- The testbench accepts a write that a control reset drops with the
+  register written or not (its known limits in `tb/README.rst`); the rule
+  is checked only by the directed bench, which a release does not count
+  towards coverage and mutants.
 - The repair's new slew round has not been exercised: in runs 15, 17 and
   18 no pin was over the slew limit after the first round.
 - The repair's sessions load both corners, so the SDC's reference pin for
@@ -204,9 +218,10 @@ and 16 of 20 in control logic.
 | `tb/` | self-checking top-level testbench; `tb/pending` lists the open items |
 | `model/` | reference model, case generator and Murphi models |
 | `tests/cases/` | test cases written by `model/make_cases.py` |
+| `tests/control_reset_tb.sv` | directed bench of the write cases of a control reset, run by sign-off beside the testbench and by `make check-control-reset` |
 | `tests/faults/` | planted faults of the project's own checks, run by a release |
 | `flow/` | ORFS synthesis settings, constraints by mode, the project's own Tcl stages, the repair and the views |
-| `checks/` | the project's own checks: scan shift, four-state reset, Vt share, stall path, clock insertion, utilization, timing models, pin order, the scan and test enables in shift; the probe of the repair's pin access check |
+| `checks/` | the project's own checks: scan shift, four-state reset, control-reset writes (with the bench in `tests/`), Vt share, stall path, clock insertion, utilization, timing models, pin order, the scan and test enables in shift; the probe of the repair's pin access check |
 | `views/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC by mode, pin order of the west and east edges |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | the bump model's source points, the checkout's file times and the comparison of two runs' stage fingerprints |
@@ -228,7 +243,8 @@ The test command, which `.ci/run` calls on every landing:
     make ci
 
 It runs the reference model's self-tests, the four-state reset check, the
-testbench, coverage and mutants through
+directed control-reset bench, the testbench, coverage and mutants (with
+the directed bench beside the testbench) through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
 floorplan and scan check. A clean clone of b738044 (run 20's commit)
