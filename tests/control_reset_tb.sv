@@ -1,20 +1,12 @@
 `timescale 1ns/1ps
 
-// Directed bench of the write cases of a control reset (Interface chapter,
-// Reset, Control reset): a write whose address and data handshakes both
-// completed before the first ctl_clk edge at which ctl_rst_n is sampled low
-// is performed and its response dropped; a handshake at that edge itself does
-// not count as completed, so a write with its address or data handshake there
-// is not performed. Each case places the handshakes at chosen ctl_clk edges
-// around that edge, checks that they happened there, and reads MISS_CAP after
-// the reset. The core stays idle. Ends with BENCH PASS or BENCH FAIL.
 module control_reset_tb;
 
   localparam real DRIVE_DELAY = 0.05;
   localparam logic [7:0] MISS_CAP = 8'h0c;
   localparam logic [31:0] OLD_CAP = 32'd9;
   localparam logic [31:0] NEW_CAP = 32'd5;
-  // edge offsets from the reset edge; this value marks a handshake left out
+  // offset of a handshake that is left out
   localparam int NONE = 100;
 
   real period_ns;
@@ -114,7 +106,7 @@ module control_reset_tb;
     errors++;
   endtask
 
-  // both clocks from one process, each ctl_clk rising edge at a clk rising edge
+  // clocks from one process
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
@@ -125,7 +117,7 @@ module control_reset_tb;
     end
   end
 
-  // ctl_clk edge count, and the edges of the write handshakes and responses
+  // handshake monitor
   longint edge_count = 0;
   longint aw_edge;
   longint w_edge;
@@ -226,11 +218,8 @@ module control_reset_tb;
     s_ctl_rready = 0;
   endtask
 
-  // a write of NEW_CAP to MISS_CAP with its address handshake at the reset
-  // edge's offset aw and its data handshake at offset w (0 is the edge at which
-  // ctl_rst_n is first sampled low, -1 the edge before), and the reset held for
-  // its minimum of 3 edges. bready stays high, so a response given before the
-  // reset edge is taken.
+  // aw and w are the handshakes' edges counted from the first edge at which
+  // ctl_rst_n is sampled low. a write is performed only if both come before it
   task automatic control_reset_case(int aw, int w);
     string where;
     logic [31:0] value;
@@ -246,7 +235,7 @@ module control_reset_tb;
       fail($sformatf("%s: MISS_CAP %0d before the case", where, value));
     wait_ready(where);
 
-    // edge_count is the edge just passed; the reset edge lies 5 edges on
+    // reset edge 5 edges on
     base = edge_count;
     reset_edge = base + 5;
     aw_edge = -1;
@@ -255,7 +244,7 @@ module control_reset_tb;
     s_ctl_awaddr = MISS_CAP;
     s_ctl_wdata = NEW_CAP;
     s_ctl_bready = 1;
-    // the values are set after each edge for the next
+    // inputs for the next edge
     for (next = base + 1; next <= reset_edge + 3; next++) begin
       s_ctl_awvalid = aw != NONE && next == reset_edge + aw;
       s_ctl_wvalid = w != NONE && next == reset_edge + w;
@@ -285,7 +274,7 @@ module control_reset_tb;
   endtask
 
   initial begin
-    // both resets for their minimum lengths and more
+    // power-on resets
     repeat (8) @(posedge clk);
     #(DRIVE_DELAY);
     rst_n = 1;
