@@ -1,6 +1,28 @@
 Releases
 ========
 
+Release 1.1.2
+-------------
+
+Release 1.1.2 hands over release 1.1.1's layout and views unchanged, with
+the Interface chapter's Control reset section amended: a handshake at the
+first ``ctl_clk`` edge at which ``ctl_rst_n`` is sampled low does not count
+as completed, so a write with its address or data handshake at that edge
+is not performed. The design already behaved so. A directed bench
+(``tests/control_reset_tb.sv``) now checks each placing of the two
+handshakes around that edge, beside the testbench in sign-off's coverage
+and mutants checks, and two planted faults of the write channel fail it.
+
+Run 22, ``make signoff`` of a55f7ea in run 21's build folder (only the
+sign-off run and the project's checks redone), ended in **SIGNOFF PASS**
+with 30 checks, every project check passing. The release run,
+``signoff run signoff/ebp.toml -D layout=build/ebp/eco --release`` at
+a55f7ea on the same layout (22:12 to 22:43 UTC), ended in **SIGNOFF PASS**
+with 31 checks passed, among them ``rebuilt`` (7 of 7 views), ``faults``
+(13 of 13, with ``control_reset_edge_write`` and ``late_write_issue``) and
+``record`` (19 figures within 2% of ``runs/signoff.csv``). See
+``runs/22-control-reset.rst``.
+
 Release 1.1.1
 -------------
 

@@ -250,3 +250,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 68,638
      - 32,109
      - 19-scan-enable.rst
+   * - 22
+     - a55f7ea, in run 21's build (sign-off and checks redone)
+     - ``make signoff``: Control reset wording, directed control-reset bench; SIGNOFF PASS, 30 checks; release run SIGNOFF PASS, 31 checks, 13 of 13 faults; the project's checks passed
+     - +25.3 (sign-off; shift +5.08 ns)
+     - 0
+     - +8.3 (sign-off; scan enables +19.2)
+     - 0
+     - 0 (run 19's layout)
+     - 68,638
+     - 32,109
+     - 22-control-reset.rst

@@ -18,7 +18,7 @@ other cache macros as a facing pair and a single one in the north half, and
 the two staging macros in the south half, with the pass-through band between
 the rows.
 
-**Status: release 1.1.1 signed off (SIGNOFF PASS in run 20, in the release run and in run 21, a clean run of b0f58be): release 1.1's layout under the amended shift constraints; releases 1.1 and 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
+**Status: release 1.1.2 signed off (SIGNOFF PASS in run 22 and in its release run at a55f7ea): release 1.1.1's layout and views, with the Interface chapter's Control reset section amended and a directed bench for it; releases 1.1.1 (SIGNOFF PASS in run 20, in its release run and in run 21, a clean run of b0f58be), 1.1 and 1.0.1 before it.** Release 1.1 (see `doc/release.rst`)
 hands over the layout and views of run 17, a `make signoff` from a clean
 clone of commit 8280a5c with an empty `build/` at 8 threads, into which no
 commit was pulled while it ran. It plans the gated part of the clock tree
@@ -49,6 +49,15 @@ caught and 19 of 19 recorded figures within 2% (release 1.1.1 in
 `doc/release.rst`). Run 21, a clean `make signoff` of b0f58be, gave every
 stage fingerprint equal to run 19's (the final database's included) and
 SIGNOFF PASS by itself with 30 checks, every project check passing.
+
+Release 1.1.2 changes no view. The Interface chapter's Control reset
+section now says that a write with a handshake at the reset's first edge is
+not performed, and a directed bench checks it (see Closed and open). Run 22
+(`make signoff` of a55f7ea in run 21's build, where only the sign-off run
+and the project's checks were redone) ended in SIGNOFF PASS with 30
+checks and every project check passing, and the release run at a55f7ea in
+SIGNOFF PASS with 31 checks and 13 of 13 planted faults caught
+(`runs/22-control-reset.rst`).
 
 Release 1.0.1 (run 12, commit 2e2da00) stays buildable: `doc/release.rst`
 says how (a clean `make signoff` of e7e5b35, as run 13 did, gives its
@@ -95,7 +104,7 @@ another run. Run 12's figure (release 1.0.1) follows in brackets.
 | Timing models | within 3 ps of flat timing | 2.57 ps at SS and 2.03 ps at FF at worst, 30 of 30 checks within 3 ps at each (2.56, 2.07) | run 17, `make check-model` |
 | Coverage | 90% of lines and branches | 99.2% and 99.0% | run 17, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | run 17, sign-off mutants |
-| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks; release run at b0f58be SIGNOFF PASS, 31 checks, 11 of 11 planted faults; run 21 (clean, b0f58be) SIGNOFF PASS, 30 checks | runs 17, 19, 20 and 21 |
+| Sign-off | SIGNOFF PASS | run 17's own sign-off: 28 checks passed, `rebuilt` failed on release 1.0.1's committed views; release run at ce4bcb0 SIGNOFF PASS, 31 checks passed; run 19 (clean, b209a3f) SIGNOFF PASS, 30 checks; run 20 (b738044, amended shift constraints) SIGNOFF PASS, 29 checks; release run at b0f58be SIGNOFF PASS, 31 checks, 11 of 11 planted faults; run 21 (clean, b0f58be) SIGNOFF PASS, 30 checks; run 22 (a55f7ea, Control reset wording and directed bench) SIGNOFF PASS, 30 checks; release run at a55f7ea SIGNOFF PASS, 31 checks, 13 of 13 planted faults | runs 17, 19, 20, 21 and 22 |
 
 ## Closed and open
 
@@ -117,7 +126,10 @@ handshakes at each edge around the reset's first edge and reads
 `MISS_CAP` after it; sign-off's coverage and mutants checks run it beside
 the testbench, and two planted faults of the write channel (a write issued
 at that edge, and every write issued an edge late), which the testbench's
-`resets`, `registers` and `random` runs pass, fail it.
+`resets`, `registers` and `random` runs pass, fail it. The seven mutants
+that survive sign-off's draw are traced in the testbench notes (Surviving
+mutants): none can change a port in a run of reasonable length, three of
+them because the counters' bits 47 to 32 stay 0 before 2^32 events.
 
 Closed in release 1.1: the clock tree built from the gates' positions. A
 stage after placement splits each clock gate's registers into compact
