@@ -6,7 +6,7 @@ EBP_ECO_SPEF ?= $(EBP_PRE)/parasitics
 # make signoff EBP_RECORD=--record renews runs/signoff.csv from the final run
 EBP_RECORD ?=
 
-.PHONY: eco signoff-pre signoff-final views routed-picture
+.PHONY: eco signoff-pre signoff-final views routed-picture probe-slew-round
 
 # sign-off's extraction of the routed database at each corner, with the slack
 # and slew that the repair starts from; its misses are expected, so only
@@ -54,3 +54,18 @@ routed-picture: $(EBP_ECO)/routed.png
 $(EBP_ECO)/routed.png: $(EBP_ECO)/6_final.gds flow/scripts/routed_picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(EBP_PLATFORM)/KLayout/asap7.lyp -rd png=$@ \
 		-rd width=$(EBP_PICTURE_WIDTH) -r flow/scripts/routed_picture.py
+
+# the repair's slew rounds on a planted fault: the first round's layout under
+# a slew limit tightened to EBP_PROBE_SLEW_PS goes through rounds 2 to 4, and
+# on the last round's extraction no pin may be over that limit
+EBP_PROBE_SLEW = $(EBP_BUILD)/probe-slew
+EBP_PROBE_SLEW_PS ?= 240
+EBP_PROBE_SLEW_DB ?= $(EBP_ECO)/round1.odb
+EBP_PROBE_SLEW_SPEF ?= $(EBP_ECO)/round1.spef
+
+probe-slew-round:
+	rm -rf $(EBP_PROBE_SLEW)
+	mkdir -p $(EBP_PROBE_SLEW)
+	{ cat $(EBP_SDC); echo "set_max_transition $(EBP_PROBE_SLEW_PS) [current_design]"; } > $(EBP_PROBE_SLEW)/tight.sdc
+	EBP_PROBE_SLEW=$(EBP_PROBE_SLEW) EBP_PROBE_SLEW_DB=$(EBP_PROBE_SLEW_DB) EBP_PROBE_SLEW_SPEF=$(EBP_PROBE_SLEW_SPEF) \
+		EBP_SDC=$(EBP_PROBE_SLEW)/tight.sdc EBP_OPENROAD="$(EBP_OPENROAD)" bash checks/slew_probe.sh

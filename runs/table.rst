@@ -261,3 +261,14 @@ otherwise. A dash means the figure does not exist at that stage.
      - 68,638
      - 32,109
      - 22-control-reset.rst
+   * - 23
+     - a55f7ea's layout (run 21's first repair round), ``make probe-slew-round``
+     - repair rounds 2 to 4 under a 240 ps slew limit: 162 pins over, then 15, then 0; probe pass
+     - +8.0 (flow's estimate)
+     - -
+     - +8.5 (flow's estimate)
+     - -
+     - 0 (router, rounds 2 and 3)
+     - 73,752 in the database (round 1: 73,744)
+     - 32,109
+     - 23-slew-probe.rst

@@ -187,8 +187,12 @@ Open, each with its best figure and what limits it:
   register written or not (its known limits in `tb/README.rst`); the rule
   is checked only by the directed bench, which a release does not count
   towards coverage and mutants.
-- The repair's new slew round has not been exercised: in runs 15, 17 and
-  18 no pin was over the slew limit after the first round.
+- The repair's slew rounds have been exercised only on a planted fault
+  (`make probe-slew-round`, run 23): under a limit tightened to 240 ps,
+  162 pins of 7 scan enable nets needed two rounds, since the first
+  round's buffers took a neighbouring net over the limit, and setup at SS
+  fell from +15.8 to +8.0 ps in the flow's estimate. No hand-off run has
+  needed them.
 - The repair's sessions load both corners, so the SDC's reference pin for
   the port delays is a compromise between them (5.2 ps from the SS mean in
   run 17, 9.2 ps in run 15); the final swap widens its margin by that
@@ -279,6 +283,7 @@ beside run 13.
 | `make units-picture` | the README's picture from the final layout |
 | `make routed-picture` | the signal layers of the final layout |
 | `make times` | gives a fresh checkout its commit times, so a kept `build/` rebuilds only stages whose inputs changed |
+| `make probe-slew-round` | the repair's rounds 2 to 4 on the first round's layout under a slew limit tightened to `EBP_PROBE_SLEW_PS` (240 ps); no pin may be over it on the last round's extraction |
 | `make probe-pin-access` | the repair's pin access check on a routed database (`EBP_PROBE_DB`, by default the final one): it must find every pin reachable as written and name a cell's pin that nothing can reach |
 | `tools/compare_fingerprints.sh A B` | compares the stage fingerprints (`NAME.fingerprint` beside each database: cells, nets, name-free placement hash, names hash, wire encoding, worst slack by corner, database hash) of two build folders, stage by stage |
 
