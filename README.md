@@ -237,7 +237,7 @@ and 16 of 20 in control logic.
 | `tests/control_reset_tb.sv` | directed bench of the write cases of a control reset, run by sign-off beside the testbench and by `make check-control-reset` |
 | `tests/faults/` | planted faults of the project's own checks, run by a release |
 | `flow/` | ORFS synthesis settings, constraints by mode, the project's own Tcl stages, the repair and the views |
-| `checks/` | the project's own checks: scan shift, four-state reset, control-reset writes (with the bench in `tests/`), Vt share, stall path, clock insertion, utilization, timing models, pin order, the scan and test enables in shift; the probe of the repair's pin access check |
+| `checks/` | the project's own checks: scan shift, four-state reset, control-reset writes (with the bench in `tests/`), Vt share, stall path, clock insertion, utilization, timing models, pin order, the scan and test enables in shift; the probes of the repair's pin access check and of its slew rounds |
 | `views/` | the committed hand-off views: LEF, Liberty at SS and FF, SDC by mode, pin order of the west and east edges |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `tools/` | the bump model's source points, the checkout's file times and the comparison of two runs' stage fingerprints |
