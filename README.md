@@ -263,7 +263,9 @@ directed control-reset bench, the testbench, coverage and mutants (with
 the directed bench beside the testbench) through
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement, `signoff run --early` on the placed database and the
-floorplan and scan check. A clean clone of b738044 (run 20's commit)
+floorplan and scan check. A clean clone of fd831cf (release 1.1.2's
+record) took 20 minutes (1,206 s) with an empty HOME, beside run 23's
+probe; one of b738044 (run 20's commit)
 took 23 minutes (1,403 s) on this machine with an empty HOME, at the
 lowest scheduling priority beside runs 19 and 20; one of 8280a5c (run 17's
 commit) took 34 minutes (2,026 s) beside runs 17 and 18; a clean clone of
