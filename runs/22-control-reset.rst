@@ -40,6 +40,11 @@ check-control-reset``.
      - 9
      - 9
 
+In the -2, -2 case the write response's handshake falls at the reset's
+first edge itself (seen in a traced run of the bench outside the
+repository). The Interface chapter does not say whether such a response
+counts as given, and the bench accepts it.
+
 Both planted faults pass the testbench's ``resets``, ``registers`` and
 ``random`` (seed 1) runs, tried by hand outside the repository, and fail
 the directed bench. They stand as ``[[fault]]`` entries of a release.
